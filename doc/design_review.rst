@@ -1,0 +1,133 @@
+=========================
+Row encoder design review
+=========================
+
+The plan was worked through with concrete cases against the requirements before design work began, and its
+budgets were recomputed. Each row gives a case in which the plan failed, its severity, the fix now in *Row encoder
+specification* or the reason for none, and the test or run that covers it. Rows R13 to R17 were found by a second
+reading of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - At 4 lanes and 15 columns, a last lane group that waits a cycle in the field buffer, a fit hold and a packer
+       write to the pair that holds the record's first window put the first byte 12 or 13 cycles after the last
+       read. At 3 lanes the field buffer alone gives 12. The limit is 11.
+     - serious
+     - The length tracker sums lengths as groups leave the lanes, and the aligner fetches a record's first window as
+       soon as it is written and may send the prefix before the data. The reader reads each half-row once (R13). The
+       chain is 8 cycles, with at most 3 more in the reader.
+     - ``make latency`` at 3 to 6 lanes with 15 columns of 11-byte fields, the field lengths 11, 7, 10, 11 after a
+       28-byte record, and a pair conflict on the first window
+   * - R2
+     - With a 64-byte staging window the fill after a write lies between 0 and 32, so any lane group over 32 bytes
+       can hold. Four 11-byte fields, one fixed64 and seven 2-byte fields, 23 bytes a cycle on average, held 440 of
+       1,280 rows and gave 89.7%.
+     - serious
+     - Staging of 32 + 11 × ``LANES`` bytes, rounded up to a multiple of 8 (80 at 4 lanes).
+     - ``test=workload`` with lane groups of up to 44 bytes, ``tests/unit/packer_tb.sv`` with that sequence
+   * - R3
+     - With lane groups confined to one record, 15 columns on 4 lanes fill 15 of 16 lane slots (93.75%) and 5
+       columns 62.5%. A 12-column workload cannot show the loss.
+     - serious
+     - A lane group may span one row boundary, so rows of at least ``LANES`` columns run at one field per lane per
+       cycle, and the workload uses 15 columns. Rows narrower than ``LANES`` take a cycle each, a stated rate, since
+       full rate there would need several record starts per beat.
+     - ``test=workload`` (at least 95%), ``test=narrow`` with 1-column and ``LANES`` - 1 column batches
+   * - R4
+     - ``(v << 1) ^ (v >>> 63)`` zero-fills on an unsigned value, so -1 becomes a 10-byte varint instead of 1.
+     - serious
+     - ``(v << 1) ^ {64{v[63]}}``, with the check values -1 to 1, -2 to 3, 1 to 2 and -2\ :sup:`63` to
+       2\ :sup:`64` - 1.
+     - model self-test, ``tests/unit/lane_tb.sv``, ``test=random``
+   * - R5
+     - A 12-column batch arrives in 48 cycles and is read in 96, so batch 2 reaches slot 0 while rows 24 to 31 of
+       batch 0 are still unread, and those rows leave with batch 2's data.
+     - serious
+     - ``s_axis_tready`` is 0 while the next slot is still being read, its next value formed from the TLAST
+       handshake.
+     - ``test=backtoback`` with ``s_axis_tvalid`` always high, checked against the model
+   * - R6
+     - One-column records of 2 bytes, one a cycle, with ``m_axis_tready`` low for 2,000 cycles need 2,000 queued
+       descriptors while the buffer is a quarter full. Zero-length records of the late revision never fill it.
+     - serious
+     - A 16-entry descriptor queue whose fill stalls the lanes through ``advance``.
+     - ``test=outstall`` with 1-column batches, and on the late revision with all values zero
+   * - R7
+     - A write request is raised and the main domain is reset before the acknowledge is seen. The node holds the
+       ring's only frame for the whole reset, and on release the main side applies the write to freshly reset
+       registers.
+     - serious
+     - The main reset state reaches the ring domain (R14), the node then drops the request and forwards the frame
+       with status 3, and the main side's request synchroniser resets to 1 so that only a new request is served.
+     - ``test=resets``, a main reset and a ring reset in each cycle of a ring handshake, at 40 ns
+   * - R8
+     - ``set_max_delay -datapath_only`` is not an OpenSTA option, so every constraint file would stop at that line.
+     - serious
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on the same pairs.
+     - ``signoff run --early`` in CI
+   * - R9
+     - The specification's limit of 94,000 cells lets a netlist of up to 141,000 cells pass the size check, three
+       times the planned 47,000.
+     - serious
+     - Not changed. The limit is a ceiling against a synthesis that runs away, set at twice the estimate because
+       synthesis settings alone move the count by half. The planned size is reached by setting ``LANES`` from the
+       first count.
+     - the synthesized cell count, reported against 47,000
+   * - R10
+     - A hold also drives the load enables of the packer's inputs, the length tracker and the upstream stages in the
+       same cycle, and behind a clock gate that enable must meet the gate's setup.
+     - minor
+     - The packer has its own input queue, upstream stalls come from the register ``advance``, and the hold enable is
+       counted in the loop.
+     - ``tests/unit/packer_tb.sv`` (a hold reaches upstream one cycle later), the loop's paths in the placed timing
+       report
+   * - R11
+     - STATUS bit 1 cleared on read is lost when a ring reset drops the answer and the host reads again.
+     - minor
+     - The bit is cleared by writing 1.
+     - ``test=resets``, reading STATUS across a ring reset
+   * - R12
+     - Sizing the core from the synthesized area and then swapping about 5,800 flops for scan flops starts placement
+       near 50%.
+     - minor
+     - The core is sized from the netlist after the scan swap and clock gates.
+     - CI floorplan check, 48% on the placed database
+   * - R13
+     - At 9, 10 or 11 columns a group can need three half-rows, and one re-read half-row with a one-entry field
+       buffer cannot feed four lanes.
+     - serious
+     - Each half-row is read once, in order, with bounded read-ahead, and the reader holds the three half-rows a
+       group can span. Every width runs at full rate at 3 and 4 lanes. At 5 and 6 lanes the read port limits rows
+       of 9 to 11 columns to C / 2 fields a cycle, which is stated.
+     - ``test=shapes`` (9, 10 and 11 columns), ``tests/unit/row_reader_tb.sv``, ``make latency``
+   * - R14
+     - The main reset reached the ring node's logic asynchronously, so a held frame could be lost or sent twice.
+     - serious
+     - The main reset state passes both edges through a two-flop ``ring_clk`` synchroniser.
+     - ``test=resets``, the crossings check
+   * - R15
+     - A discarded TLAST beat could hang the input or put ingest out of step with the source.
+     - serious
+     - TLAST in the expected slot ends the batch even when its data are discarded, TLAST in the wrong slot ends
+       nothing, and slot 0 is expected after reset.
+     - ``test=badbeats``, ``test=resets``
+   * - R16
+     - Zero-value omission produces empty groups and records, which the base aligner was not required to handle.
+     - serious
+     - Fixed in the specification now. An empty group is sent as its tag and 0x00, an empty record as 0x00, and the
+       base aligner, packer and length tracker handle both.
+     - ``tests/unit/aligner_tb.sv`` and ``tests/unit/length_tb.sv`` with zero lane lengths
+   * - R17
+     - Clearing CTRL.enable in mid-batch left STATUS.idle undefined.
+     - minor
+     - Enable = 0 takes effect after the current batch's TLAST, with ``s_axis_tready`` operating until then, and
+       idle stays 0 until that batch has left the output.
+     - ``test=ring``
