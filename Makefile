@@ -1,0 +1,65 @@
+# row encoder wfe: simulation, flow and sign-off
+
+SHELL := /bin/bash
+BUILD := build
+JOBS ?= 8
+SIGNOFF := signoff
+CONFIG := signoff/wfe.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
+VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
+
+.PHONY: all ci test lint model-test unit trace-check latency bench mutants early floorplan-check signoff clean
+
+all: ci
+
+# what CI runs
+ci: lint model-test unit trace-check test flow-ci early floorplan-check
+
+# the sign-off command on the sources
+test:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/test -j $(JOBS)
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM $(RTL_FILES) $(SIM_MODELS) --top-module wfe
+
+model-test:
+	mkdir -p $(BUILD)/model_test
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/model_test/obj tb/wfe_model_pkg.sv tests/model/model_selftest.sv --top-module model_selftest -o model_selftest
+	$(BUILD)/model_test/obj/model_selftest | tee $(BUILD)/model_test/run.log
+	grep -q "^MODEL PASS" $(BUILD)/model_test/run.log
+
+UNIT_TESTS := $(filter-out aligner_tb,$(basename $(notdir $(wildcard tests/unit/*_tb.sv))))
+
+unit: $(addprefix unit-,$(UNIT_TESTS)) unit-aligner
+
+# the aligner runs against models and against the real packer side, in several settings
+unit-aligner:
+	tests/unit/aligner_run.sh
+
+unit-%:
+	mkdir -p $(BUILD)/unit/$*
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/unit/$*/obj $(RTL_FILES) $(SIM_MODELS) $(filter-out tests/unit/$*.sv,$(wildcard tests/unit/*_pkg.sv)) tests/unit/$*.sv --top-module $* -o $*
+	cd $(BUILD)/unit/$* && ./obj/$* | tee run.log
+	grep -q "^UNIT PASS" $(BUILD)/unit/$*/run.log
+
+trace-check:
+	tests/trace/check_trace.sh
+
+latency:
+	scripts/latency.sh
+
+early: flow-ci
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early -j $(JOBS)
+
+floorplan-check: flow-ci
+	scripts/check_floorplan.sh $(PLACED_ODB)
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf $(BUILD)/*
+
+include flow/flow.mk
