@@ -21,16 +21,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wfe_tb",
-    "files": ["tb/wfe_model_pkg.sv", "tb/wfe_tb.sv"],
+    "files": [
+      "tb/wfe_model_pkg.sv",
+      "tb/wfe_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/port_trace.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -43,14 +66,29 @@
       "+test=shapes",
       "+test=badbeats",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=mixed +seed=11 +trace=tests/cases/port_trace.txt"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/wfe_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wfe_func.sdc"]},
-  "goal": {"figure": "field_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/wfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "field_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
