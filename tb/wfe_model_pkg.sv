@@ -6,7 +6,6 @@ package wfe_model_pkg;
   localparam int MAX_COLUMNS = 15;
   localparam int BANKS = 8;
   localparam int BANK_WORDS = 128;
-  localparam int LONGEST_RECORD = 168;
 
   localparam int ENCODING_UNSIGNED = 0;
   localparam int ENCODING_SIGNED = 1;
@@ -385,7 +384,6 @@ package wfe_model_pkg;
     int prefix_length;
     int header_start;
     int header_length;
-    int fields;
   endclass
 
   function automatic wfe_record encode_record(wfe_registers registers, input logic [63:0] values[MAX_COLUMNS]);
@@ -419,7 +417,6 @@ package wfe_model_pkg;
     record.header_start = (header_at < 0) ? -1 : header_at + record.prefix_length;
     record.header_length = header.size();
     record.bytes = {record.bytes, body};
-    record.fields = registers.columns;
     return record;
   endfunction
 
