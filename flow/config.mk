@@ -1,0 +1,63 @@
+export PLATFORM = asap7
+export DESIGN_NAME = wfe
+export DESIGN_NICKNAME = wfe
+
+WFE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export WFE_SCRIPTS = $(WFE_ROOT)/flow/scripts
+
+# sources and constraints
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(WFE_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(WFE_ROOT)/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(WFE_ROOT)/constraints/wfe_flow.sdc
+# ORFS unsets SDC_FILE before the clock tree hooks, which source the SDC again
+export WFE_SDC = $(SDC_FILE)
+
+# macros, typical views only
+MACROS = fakeregfile_128x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners and threshold voltages
+# LVT first, so flops and clock buffers are LVT and SLVT is left for the critical logic
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export WFE_UTILIZATION = 0.48
+export WFE_ASPECT = 1.6
+export PRE_FLOORPLAN_TCL = $(WFE_SCRIPTS)/core_size.tcl
+export FOOTPRINT_TCL = $(WFE_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(WFE_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(WFE_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(WFE_SCRIPTS)/check_macros.tcl
+export PDN_TCL = $(WFE_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(WFE_SCRIPTS)/check_supply.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(WFE_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(WFE_SCRIPTS)/place_report.tcl
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export OR_SEED = 7

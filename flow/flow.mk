@@ -1,0 +1,37 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(BUILD)/flow
+FLOW_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/wfe/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/wfe/base
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+# DONT_USE_CELLS replaces the platform's list, so it repeats it: DFFHQx4 has no scan twin
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place place-congestion flow-ci flow-clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+place-congestion: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion
+
+# a name in the SDC that matches nothing is only a warning in OpenSTA
+flow-ci: place
+	@if grep -E "\[WARNING STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(FLOW_LOGS)/*.log; then \
+		echo "constraints name objects that do not exist"; exit 1; fi
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,4 @@
+export WFE_UTILIZATION = 0.48
+export WFE_ASPECT = 1.6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M8
