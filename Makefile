@@ -19,7 +19,7 @@ ci: lint model-test unit trace-check test flow-ci early floorplan-check
 
 # the sign-off command on the sources
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/test -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test -j $(JOBS)
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM $(RTL_FILES) $(SIM_MODELS) --top-module wfe

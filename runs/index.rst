@@ -1,0 +1,46 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. The record of each run is in the file named in the
+first column. Slack is at the slow corner in ``func`` unless the row says otherwise, and hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01_first_synthesis
+     - 4a5855b
+     - synthesis at LANES 3 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57,652 cells at LANES = 4
+   * - r02_trial_placement
+     - 4a5855b
+     - detailed placement, trial global route
+     - +55.9
+     - 0
+     - -12.7 (before the clock tree)
+     - 0
+     - not run
+     - 16,118 um2 placed, 47.7% of the core
+   * - r03_latency
+     - ce85027
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst first-byte latency 11 cycles
