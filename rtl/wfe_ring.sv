@@ -53,11 +53,13 @@ module wfe_ring (
   logic        out_gated_clk;
 
   // crossings from the main domain
+  // the ring reset leaves this synchroniser running, so that a request in the first cycle after a
+  // ring reset sees the main domain's real state; it settles well within the minimum reset length
   wfe_sync #(
     .RESET_VALUE (1'b0)
   ) u_main_reset_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   (main_rst_n),
     .q   (main_ready)
   );

@@ -1679,6 +1679,13 @@ module wfe_tb;
           register_access(0, ADDRESS_BATCH, 16'h0, status, result, returned);
         end
       join
+
+      // a request as soon as the ring domain has left its reset is served, the main domain running
+      ring_reset_pulse();
+      wait_ring_cycles(2);
+      register_access(0, ADDRESS_BATCH, 16'h0, status, result, returned);
+      if (!returned || status != RING_DONE)
+        fail($sformatf("request after a ring reset answered %0d with status %0d", returned, status));
       for (int a = 0; a < 4; a++)
         check_register(6'(a));
       wait_drained();
