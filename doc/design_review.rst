@@ -22,10 +22,12 @@ reading of the fixed plan.
        read. At 3 lanes the field buffer alone gives 12. The limit is 11.
      - serious
      - The length tracker sums lengths as groups leave the lanes, and the aligner fetches a record's first window as
-       soon as it is written and may send the prefix before the data. The reader reads each half-row once (R13). The
-       chain is 8 cycles, with at most 3 more in the reader.
+       soon as it is written and may send the prefix before the data. The reader reads each half-row once, just in
+       time (R13). The chain is 9 cycles, and waits in the reader and holds of ``advance`` add at most 2, for a
+       worst case of 11 cycles at 3 and 4 lanes and 10 at 5 and 6.
      - ``make latency`` at 3 to 6 lanes with 15 columns of 11-byte fields, the field lengths 11, 7, 10, 11 after a
-       28-byte record, and a pair conflict on the first window
+       28-byte record, and three-row batches of mixed lengths whose first windows fall on both macro pairs. A pair
+       conflict on a first window is not forced.
    * - R2
      - With a 64-byte staging window the fill after a write lies between 0 and 32, so any lane group over 32 bytes
        can hold. Four 11-byte fields, one fixed64 and seven 2-byte fields, 23 bytes a cycle on average, held 440 of
@@ -78,8 +80,8 @@ reading of the fixed plan.
        times the planned 47,000.
      - serious
      - Not changed. The limit is a ceiling against a synthesis that runs away, set at twice the estimate because
-       synthesis settings alone move the count by half. The planned size is reached by setting ``LANES`` from the
-       first count.
+       synthesis settings alone move the count by half. ``LANES`` is set from the first count to the value nearest
+       the plan, 4 with 57,652 cells against 58,204 at 3 lanes.
      - the synthesized cell count, reported against 47,000
    * - R10
      - A hold also drives the load enables of the packer's inputs, the length tracker and the upstream stages in the
@@ -98,20 +100,22 @@ reading of the fixed plan.
      - Sizing the core from the synthesized area and then swapping about 5,800 flops for scan flops starts placement
        near 50%.
      - minor
-     - The core is sized from the netlist after the scan swap and clock gates.
-     - CI floorplan check, 48% on the placed database
+     - The core is sized from the synthesized netlist with every flop counted at its scan flop's area.
+     - CI floorplan check, 47 to 52% on the placed database
    * - R13
      - At 9, 10 or 11 columns a group can need three half-rows, and one re-read half-row with a one-entry field
        buffer cannot feed four lanes.
      - serious
-     - Each half-row is read once, in order, with bounded read-ahead, and the reader holds the three half-rows a
-       group can span. Every width runs at full rate at 3 and 4 lanes. At 5 and 6 lanes the read port limits rows
-       of 9 to 11 columns to C / 2 fields a cycle, which is stated.
+     - Each half-row is read once, in order, just in time for the head of the reader's assembly entries, which hold
+       every lane group that a half-row can reach (4 entries at 4 to 6 lanes, 8 at 3 lanes). Every width runs at
+       full rate at 3 and 4 lanes. At 5 and 6 lanes the read port limits rows of 9 to 11 columns to C / 2 fields a
+       cycle, which is stated.
      - ``test=shapes`` (9, 10 and 11 columns), ``tests/unit/row_reader_tb.sv``, ``make latency``
    * - R14
      - The main reset reached the ring node's logic asynchronously, so a held frame could be lost or sent twice.
      - serious
-     - The main reset state passes both edges through a two-flop ``ring_clk`` synchroniser.
+     - The main domain's synchronised reset reaches the ring node through a two-flop ``ring_clk`` synchroniser, so
+       both its edges are synchronised.
      - ``test=resets``, the crossings check
    * - R15
      - A discarded TLAST beat could hang the input or put ingest out of step with the source.
@@ -131,3 +135,18 @@ reading of the fixed plan.
      - Enable = 0 takes effect after the current batch's TLAST, with ``s_axis_tready`` operating until then, and
        idle stays 0 until that batch has left the output.
      - ``test=ring``
+   * - R18
+     - The ring reset also cleared the ring node's copy of the main reset state, so a request sampled in the first
+       cycle after a ring reset was answered with status 3 although the main domain was running.
+     - serious
+     - The copy is no longer reset. It samples the main domain's state at every ``ring_clk`` edge and is settled
+       within the minimum reset length.
+     - ``test=resets``, a request as soon as the ring domain has left reset, which must be served
+   * - R19
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are registers cleared by the synchronous reset, so a beat that the
+       source transfers at the first ``clk`` edge after ``rst_n`` falls is discarded, and a beat taken by the sink
+       at that edge is cut from its record.
+     - minor
+     - Open. Gating both handshakes with the asynchronously asserted reset removes the case; it is not in the RTL
+       yet, and the specification states the present behaviour.
+     - none yet

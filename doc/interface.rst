@@ -10,8 +10,10 @@ specification*.
 Ports
 =====
 
-Budgets are for ``func`` and are the delays outside the block. In ``shift`` every port is held to 2 ns. Every input
-is taken as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 4 fF, or 10 fF on ``m_axis_*``.
+Budgets are for ``func`` and are the longest delays outside the block, counted from the mean arrival of the port's
+clock at the block's registers. The shortest delay outside is 0 on every port. In ``shift`` every port is held to
+2 ns. Every input is taken as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 4 fF, or 10 fF on
+``m_axis_*``.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +133,12 @@ is taken as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 4 fF
      - in
      - 8
      - ``clk``, bit 7 ``ring_clk``
-     - scan chain inputs, used in ``shift``
+     - 375 ps input delay. Scan chain inputs, used in ``shift``
    * - ``scan_out``
      - out
      - 8
      - ``clk``
-     - scan chain outputs, used in ``shift``
+     - 375 ps output delay. Scan chain outputs, used in ``shift``
 
 Input stream
 ============
@@ -180,7 +182,7 @@ first beat was accepted before the write was answered is therefore completed, an
      - Written again. The last one counts, and no error is set.
    * - missing, no beat for a column and row group of the batch
      - No error. Those fields encode the values last written to the same slot, row and column, which are undefined
-       after power-up.
+       after power-up and after a main reset.
 
 Output stream
 =============
@@ -234,12 +236,12 @@ A frame is one ``ring_clk`` cycle with ``ring_in_valid`` high. The same format i
 Node behaviour
 --------------
 
-A frame sampled at a rising edge of ``ring_clk`` is forwarded unchanged from the next edge when its node differs
-from ``ring_node_id`` or its status is not 0. A request for this node is held while the main domain performs the
-access, then forwarded with status 1 or 2. A read answer carries the read data, and a write answer carries the
-written data. While the main domain runs, a held request is answered within 8 ``ring_clk`` cycles of its arrival.
-One frame normally circulates at a time, so the remaining rows of the table below arise only when a second frame
-is sent.
+A frame sampled at a rising edge of ``ring_clk`` is forwarded unchanged from the next rising edge when its node
+differs from ``ring_node_id`` or its status is not 0. A request for this node is held while the main domain
+performs the access, then forwarded with status 1 or 2. A read answer carries the read data, and a write answer
+carries the written data. While the main domain runs, the answer is forwarded from the eighth rising edge of
+``ring_clk`` after the one that sampled the request at the latest. One frame normally circulates at a time, so the
+remaining rows of the table below arise only when a second frame is sent.
 
 .. list-table::
    :header-rows: 1
@@ -248,15 +250,15 @@ is sent.
    * - Frame
      - Outcome
    * - for another node, or with status not 0
-     - Forwarded unchanged one cycle later.
+     - Forwarded unchanged from the next edge.
    * - request for this node, main domain running
      - Held, access performed, forwarded with status 1 or 2.
    * - request for this node while another is held
-     - Forwarded one cycle later with status 2 and otherwise unchanged. The held request goes on.
+     - Forwarded from the next edge with status 2 and otherwise unchanged. The held request goes on.
    * - held answer ready in the cycle a pass-through frame leaves
      - The pass-through frame leaves first and the answer one cycle later.
    * - request for this node while the main domain is in reset
-     - Forwarded with status 3 and otherwise unchanged. No access is made.
+     - Forwarded from the next edge with status 3 and otherwise unchanged. No access is made.
    * - arriving while the ring domain is in reset
      - Dropped.
 
@@ -383,7 +385,8 @@ Resets at the ports
 ===================
 
 Each reset must be held low for at least the minimum length given in *Row encoder specification*, section Resets,
-and the resets may be asserted and released in any order. A domain takes its first input at the third rising edge of its clock after its reset pin rises.
+and the resets may be asserted and released in any order. A domain takes its first input at the third rising edge
+of its clock after its reset pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -392,15 +395,19 @@ and the resets may be asserted and released in any order. A domain takes its fir
    * - Reset
      - Seen at the ports
    * - main
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first ``clk`` edge, and a record partly sent is cut
-       off. Every register takes its reset value, and ``s_axis_tready`` stays low after the reset until CTRL.enable
-       is written 1. A request held by the ring node is forwarded with status 3 within 4 ``ring_clk`` cycles of
-       ``rst_n`` falling, unless its answer has already left. Requests for this node are answered with status 3
-       until up to 3 ``ring_clk`` cycles after ``rst_n`` rises.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first ``clk`` edge after ``rst_n`` falls, and a
+       record partly sent is cut off. A beat that the source transfers at that edge is discarded. Every register
+       takes its reset value, and ``s_axis_tready`` stays low after the reset until CTRL.enable is written 1. A
+       request held by the ring node is forwarded with status 3 from the fourth rising edge of ``ring_clk`` after
+       ``rst_n`` falls at the latest, or the fifth when a frame passing through leaves at the fourth, unless its
+       answer has already left. Requests for this node sampled up to the third rising edge of ``ring_clk`` after
+       ``rst_n`` rises may still be answered with status 3, and those sampled from the fourth edge on are served.
    * - ring
-     - ``ring_out_valid`` is low and arriving frames are dropped. A held request is lost, its access is made at most
-       once, and the main domain is otherwise unaffected. Frames are handled again from the third ``ring_clk`` edge
-       after ``ring_rst_n`` rises.
+     - ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n`` falls, and arriving frames
+       are dropped. A held request is lost, its access is made at most once, and the main domain is otherwise
+       unaffected. Frames are handled again from the third ``ring_clk`` edge after ``ring_rst_n`` rises, and a
+       request for this node sampled at that edge is served, because the ring domain's copy of the main reset
+       state keeps running through a ring reset.
 
 Where requests meet
 ===================
@@ -430,8 +437,9 @@ Where requests meet
    * - packer write and aligner read of one record buffer macro pair
      - The write proceeds and the read waits one cycle. Consecutive writes alternate pairs, so a read never waits
        twice in a row.
-   * - record buffer or descriptor queue full
-     - The lanes hold, then the row reader, then ingest once both slots are full. No data are lost.
+   * - descriptor queue full, or the packer's input ahead of its write rate
+     - The lanes hold, then the row reader, then ingest once both slots are full. No data are lost. The record
+       buffer cannot fill, as derived in *Row encoder specification*, section Record buffer.
    * - ``m_axis_tready`` low
      - The slice holds its beats, and the stall reaches ``s_axis_tready`` through the slots.
    * - rows narrower than ``LANES``

@@ -11,15 +11,19 @@ as one record, which is the varint of its length followed by its fields in colum
 the batch size are set over a daisy-chained register ring.
 
 The encoder is one of eight engines on an RPC and database offload chip. It is hardened as one flat level in ASAP7
-at 941 ps (1.0625 GHz) at SS, 0.63 V and 100 C, with about 47,000 cells and 12 SRAM macros. The column scan engine
-abuts on the west edge and drives the input stream. The network fabric takes the output stream on the east edge.
-The register ring, clocks, resets and scan enter on the south edge.
+at 941 ps (1.0625 GHz) at SS, 0.63 V and 100 C, with 12 SRAM macros. The column scan engine abuts on the west edge
+and drives the input stream. The network fabric takes the output stream on the east edge. The register ring,
+clocks, resets and scan enter on the south edge.
 
 Throughput is one field per encode lane per cycle and at most 32 output bytes per cycle. The number of lanes
-(``LANES`` in ``wfe_pkg``) lies between 3 and 6 and is planned at 4. It is set once, after the first synthesis,
-to the value whose cell count lies nearest 47,000, and every size that depends on it is derived from it.
+(``LANES`` in ``wfe_pkg``) may lie between 3 and 6. It was set after the first synthesis to the value whose cell
+count lies nearest the planned 47,000, and every size that depends on it is derived from it. Four lanes give 57,652
+cells (51,882 without buffers) and three lanes 58,204, because the row reader then keeps eight assembly entries
+instead of four, so ``LANES`` is 4. The count lies 23% above the plan, mainly in flops (9,203 against about 5,800
+planned) in the packer's staging register, the aligner's window queue and the row reader's entries.
 
-The ports, stream rules and registers are given in *Row encoder interface*.
+The ports, stream rules and registers are given in *Row encoder interface*, and the needs of the chip top in
+*Row encoder integration*.
 
 Record format
 =============
@@ -79,8 +83,8 @@ Units and pipeline
      - macro
    * - row reader
      - ``wfe_row_reader``
-     - reads half-rows, rotates them back into column order and forms lane groups
-     - 2
+     - reads half-rows, rotates them back into column order and assembles lane groups
+     - read register, bank, entry and output registers
    * - encode lanes
      - ``wfe_lanes``, ``wfe_lane`` (``LANES``)
      - descriptor lookup, zigzag, varint or fixed64 value, tag, field length and prefix sums
@@ -92,7 +96,7 @@ Units and pipeline
    * - length tracker
      - ``wfe_length``
      - record and group lengths, prefixes and the 16-entry descriptor queue
-     - 1
+     - 2
    * - record buffer
      - ``wfe_record_buffer``
      - four single-port ``fakeram_256x128`` as a 16 KiB circular buffer of 32-byte windows
@@ -100,7 +104,7 @@ Units and pipeline
    * - output aligner
      - ``wfe_aligner``
      - inserts prefixes and group headers and forms beats
-     - 2
+     - 1, and a data stage into the slice
    * - output slice
      - ``wfe_out_slice``
      - two-entry register slice that drives ``m_axis_*``
@@ -108,7 +112,7 @@ Units and pipeline
    * - ring node
      - ``wfe_ring``
      - frame pass-through and request handshake, on ``ring_clk``
-     -
+     - input and output registers
    * - registers
      - ``wfe_regs``
      - configuration and status, on ``clk``
@@ -118,44 +122,50 @@ Units and pipeline
      - reset synchronisers, two-flop synchronisers and clock gates
      -
 
-The row reader's output and both lane stages move only when ``advance``, a register in the packer, is 1. When it
-is 0 nothing upstream of the packer moves, no bank read is issued, and the banks hold their last read data.
+The row reader and both lane stages move only when ``advance``, a register in the packer, is 1. When it is 0
+nothing upstream of the packer moves, no bank read is started, and the banks hold their last read data.
 
 Latency
 -------
 
-The latency of a record is counted from the cycle T in which its last field is read from the banks to the cycle in
-which its first byte is valid on ``m_axis_tdata``, with ``m_axis_tready`` high and no earlier record waiting. It
-must not exceed 11 cycles. The first byte is the prefix, which needs only the record's length, so the packer's fit,
-the record buffer and its pair conflicts are off this path.
+The latency of a record is counted from the cycle T in which its last field is read at the bank read port to the
+cycle in which its first byte is valid on ``m_axis_tdata``, with ``m_axis_tready`` high and no earlier record
+waiting. It must not exceed 11 cycles. The first byte is the prefix, which needs only the record's length, so the
+placement of the record's bytes, the record buffer and its pair conflicts are off this path. Holds of ``advance``
+are not.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 88
 
    * - Cycle
-     - Step
+     - Step, registered at the end of the cycle
    * - T
      - half-row read at the bank read port
    * - T+1
-     - read rotator register
+     - read rotator, fields written into the row reader's assembly entries
    * - T+2
-     - lane input register, later by any wait in the row reader
+     - head entry into the row reader's output register, later by any wait behind earlier groups
    * - T+3
      - lane stage L1
    * - T+4
      - lane stage L2
    * - T+5
-     - entry into the packer queue, and the length tracker pushes the descriptor
+     - group taken into the packer queue and the length tracker's summary register
    * - T+6
-     - aligner plan stage
+     - descriptor formed and pushed into the head register of the descriptor queue
    * - T+7
-     - aligner data stage, beat into the output slice
+     - aligner plan stage
    * - T+8
+     - aligner data stage, beat into the output slice
+   * - T+9
      - first byte valid on ``m_axis_tdata``
 
-The chain takes 8 cycles, so read-ahead in the row reader may delay a field by at most 3 cycles between its read
-and the lane input register.
+The chain takes 9 cycles and leaves 2 for waits. A record's last group waits in the row reader while groups ahead
+of it leave, one a cycle, and a hold of ``advance``, which the packer raises when its input runs ahead of its write
+rate, stops the reader and the lanes for a cycle. ``make latency`` runs the cases of *Row encoder design review*,
+row R1, at every lane count and measures a worst case of 11 cycles at 3 and 4 lanes and 10 at 5 and 6 lanes, so the
+limit is met with no margin at 3 and 4 lanes.
 
 Ingest and column banks
 =======================
@@ -177,19 +187,28 @@ Row reader and lane groups
 The reader reads the half-rows of a ready slot once each and in order, (r, h) for r = 0 to R - 1 and h = 0 to
 H - 1, where H is 2 when C > 8 and 1 otherwise. Half-row (r, h) is one read at address {s, r, h} in every bank, and
 its field j (column 8h + j) comes from bank (r + j) mod 8 through the read rotator. The slot is released to ingest
-once all its half-rows have been read and captured.
+once its last half-row has been written into the entries.
 
 Lane groups take the batch's fields in row-major order and never cross a batch boundary. When C ≥ ``LANES`` a group
 holds ``LANES`` consecutive fields, fewer only for the last group of a batch, so it may hold the tail of one row
 and the head of the next. When C < ``LANES`` a group holds exactly one row. A group therefore holds at most one
 record end and at most one record start outside lane 0. Valid lanes form a contiguous run from lane 0.
 
-At 9 to 11 columns a group can span three half-rows (for example columns 7 and 8 of row r and columns 0 and 1 of
-row r + 1). The reader therefore holds three half-rows and reads ahead by a bounded amount. Read-ahead stops where
-it would delay a field by more than the 3 cycles that the latency chain leaves.
-
+The reader assembles lane groups in a ring of entries, each ``LANES`` lanes wide, 4 entries at 4 to 6 lanes and 8
+at 3 lanes. A half-row is placed from the lane after the previous half-row's last field and can reach
+ceil((``LANES`` + 7) / ``LANES``) entries, 4 at 3 lanes and 3 otherwise. An entry is complete when its last lane
+is written, and it is closed early at the end of a batch and, when C < ``LANES``, at the end of every row. The
+oldest complete entry, the head, moves to the reader's output register when ``advance`` is 1, one entry a cycle.
 Each lane receives ``value[63:0]``, ``column[3:0]``, ``row_first`` (column 0), ``row_last`` (column C - 1) and
 ``batch_last`` (the batch's last field).
+
+A read is decided in one cycle, presented to the banks in the next, and its fields are written into the entries
+at the end of the cycle after that, while the head moves one entry a cycle. The reader therefore decides to read a
+half-row just in time, when the entry that its first field goes to is at most two entries ahead of the head, or
+when the half-row after it would start at most three entries ahead. The second test is needed because a short
+half-row (the second of a row of 9 to 11 columns) leaves no spare read cycle. Both bounds are one larger when the
+head moves in the same cycle, and one smaller while the entry that is the head in the next cycle is still being
+read. Reading earlier would only lengthen the wait of a record's last field behind the groups ahead of it.
 
 Encode lanes
 ============
@@ -213,15 +232,16 @@ group's length is P = P\ :sub:`LANES`.
 
 Every cycle the packer does the following.
 
-1. A window is written when f ≥ 32 and the record buffer is not full. Staging bytes 0 to 31 then go to the buffer
-   as window ``wp`` and the staging shifts down by 32 bytes.
+1. A window is written when f ≥ 32 and the record buffer is not full. Staging bytes 0 to 31 then go to the
+   packer's write registers, which write them to the buffer as window ``wp`` in the next cycle, and the staging
+   shifts down by 32 bytes.
 2. The effective fill ``f_eff`` is f - 32 after a write and f otherwise.
 3. The head group is accepted whole when ``f_eff + P <= S`` and placed at bytes ``f_eff`` to ``f_eff + P - 1``.
    A group is never split.
 4. The fill becomes ``f_eff + P`` when the group is accepted, and ``f_eff`` otherwise.
 
 The buffer is full when ``wp - free_window`` equals 512 in 10-bit arithmetic, where ``free_window`` is the oldest
-window that the aligner still needs.
+window that the aligner still needs. This check never fires (section Record buffer) and is kept as a guard.
 
 Staging size
 ------------
@@ -232,27 +252,36 @@ A group of up to 11 × ``LANES`` bytes always fits when ``f_eff`` is at most 32,
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 28 20 36
 
    * - ``LANES``
      - 32 + 11 × ``LANES``
      - S (bytes)
+     - Staging register, S + 32 (bytes)
    * - 3
      - 65
      - 72
+     - 104
    * - 4
      - 76
      - 80
+     - 112
    * - 5
      - 87
      - 88
+     - 120
    * - 6
      - 98
      - 104
+     - 136
 
 With this size a group holds only when more than 32 bytes remain after the cycle's write, which happens only when
-the input has run ahead of the write rate of one window per cycle or the buffer is full. The staging register is
-split into 8-byte slices.
+the input has run ahead of the write rate of one window per cycle.
+
+The staging register holds the placement as it stood before the cycle's window write, so it is S + 32 bytes long
+(112 bytes of flops for the 80-byte window at 4 lanes), and a flag for each 8-byte slice records whether the window
+was written. The shift down by 32 bytes is made as the register is read in the next cycle. This keeps the
+buffer-full compare, which settles late, off the byte selects.
 
 Fit-and-advance loop
 --------------------
@@ -261,15 +290,16 @@ The fit decision is a loop through ``f``. Which group fits depends on the fill, 
 byte of the next placement, so the loop must settle in one cycle because a second cycle would halve throughput.
 Only ``f_eff``, the fit compare, the new fill, the queue's hold and the shifter selects depend on ``f``. The
 prefix sums and byte vectors come from registers in the lane stage. The fill register is replicated so that each
-8-byte slice of the staging window has its own copy.
+8-byte slice of the staging register and each 4-byte slice of the placement shifter has its own copy. The
+buffer-full compare only selects between the two outcomes of the window write.
 
 The stall upstream is the register ``advance``. It is set to 1 when at most one queue entry and at least two free
 descriptor entries will remain after the current cycle. A hold therefore reaches the upstream stages one cycle
 later and from a register, not from the loop. Every timing fix of this loop keeps the ports cycle-exact.
 
-The packer gives the aligner ``wr_pos``, the data position one past the last placed byte, and a registered copy of
-staging bytes 0 to 31 with its window index. The window being filled is never written early, and the aligner reads
-its bytes from this copy, so a record can leave before its window is full.
+The packer gives the aligner ``wr_pos``, the data position one past the last placed byte, and staging bytes 0 to 31
+after the pending shift, with their window index. The window being filled is never written early, and the aligner
+takes its bytes from this copy, so a record can leave before its window is full.
 
 Record buffer
 =============
@@ -283,13 +313,22 @@ The packer writes at most one window and the aligner reads at most one window ea
 pair, the write proceeds and the read waits one cycle. Consecutive writes alternate pairs, so a read never waits
 twice in a row. Read data are valid in the cycle after the read.
 
+The buffer can never fill, because the lanes also hold for the descriptor queue. Bytes in the buffer belong to at
+most 19 records: 16 in the descriptor queue, the one that the aligner is sending, the one whose descriptor is being
+formed and the one still open. A record has at most 15 × 11 = 165 data bytes, so at most 19 × 165 = 3,135 bytes
+are held, plus less than two windows that the aligner has passed but not yet freed. That is about 100 of the 512
+windows, about 3 KB of the 16 KiB.
+
 Length tracker and descriptor queue
 ===================================
 
-The length tracker takes each lane group once, as it enters the packer queue, and keeps its own data position,
-equal to the packer's placement position. For each record it keeps the data start, the sum of field lengths, the
-group position (the data position of the group's first field) and the group length. At the lane with
-``row_last`` it forms the following values and pushes one descriptor.
+The length tracker takes each lane group once, in the cycle in which it enters the packer queue, and registers a
+summary of it: the bytes up to and after the group's record end and the group bytes and position in each part. In
+the next cycle it forms the descriptor and pushes it into the head register of the queue, so a descriptor is valid
+for the aligner two cycles after its group was taken. The tracker keeps its own data position, equal to the
+packer's placement position. For each record it keeps the data start, the sum of field lengths, the group position
+(the data position of the group's first field) and the group length. For a group with ``row_last`` in one of its
+lanes it forms the following values and pushes one descriptor.
 
 * The record length is the sum of field lengths, plus 1 and the varint size of the group length when a group is
   present.
@@ -322,17 +361,21 @@ group position (the data position of the group's first field) and the group leng
      - 1
      - the batch's last record, whose last beat carries TLAST
 
-The queue holds 16 descriptors and its fill enters ``advance``, so the lanes stop before it overflows. The stall is
-needed because short records with the output stopped would otherwise need one descriptor each while the buffer is
-still far from full, and zero-length records of the late revision never fill it.
+The queue holds 16 descriptors, the oldest in a head register that drives the aligner and the others in a ring of
+15 registers. Its fill enters ``advance``, so the lanes stop before it overflows. The stall is needed because short
+records with the output stopped would otherwise need one descriptor each while the buffer is still far from full,
+and zero-length records of the late revision never fill it.
 
 Output aligner and output slice
 ===============================
 
 The aligner sends the byte stream with each record's prefix inserted at its start and its group header at the group
-position. Data bytes come from the record buffer for closed windows and from the packer's copy of the open window.
-The aligner fetches a record's first window as soon as it is written, ahead of the descriptor, and keeps the
-windows that hold bytes q to q + 31, where q is its read position.
+position. It keeps four consecutive windows in registers, from the window that holds its read position q. A beat
+uses the first two, since 32 bytes from q span at most two windows, and the other two are read ahead. A window
+comes from the packer's copy while it is open, and that copy is taken again every cycle until the window is
+complete. A closed window that the aligner does not hold yet comes from the record buffer. The aligner reads the
+lowest closed window of the four that it neither holds nor has on its way, so a record's first window is fetched
+as soon as it is written, ahead of the descriptor. It frees the windows below the one at q to the packer through ``free_window``, one cycle late.
 
 A beat has the form D0 [a] D1 [b] D2, in which each D is a run of data bytes and a and b are at most one record
 prefix and one group header in stream order, 32 bytes in all. A prefix whose group starts at the record's first
@@ -342,9 +385,11 @@ sent when the record's data have not yet been written. Output byte j comes from 
 q + j - len(a) or q + j - len(a) - len(b), or from an item, so the beat is one 32-byte barrel shift of the two
 windows at q followed by three short shifts. Items at the same position follow each other in stream order.
 
-The aligner's two stages advance together on ``slice_room``, a register in the output slice that is 1 when at most
-one entry will be held after the current cycle. The slice has two entries and drives ``m_axis_*`` from its
-registers, and ``m_axis_tready`` reaches only its own control.
+The aligner's plan stage registers the layout of the next beat (its read position, the item positions and the item
+bytes) and loads when ``slice_room`` is 1, a register in the output slice that is 1 when at most one entry will be
+held after the current cycle. The data stage forms the beat from the plan registers and the windows, and ends in
+the slice's registers. The slice has two entries, an output register and a skid register, drives ``m_axis_*``
+from its registers, and ``m_axis_tready`` reaches only its own control.
 
 Throughput
 ==========
@@ -399,12 +444,20 @@ Clocks and crossings
      - 10 ns
      - ring node and its request holding registers
 
-The clocks are asynchronous in ``func``. Ring requests cross into the main domain by a four-phase handshake. The
+The clocks are asynchronous in ``func``. The ring node registers every frame at its input and again at its output,
+so a frame passing through is sampled at one ``ring_clk`` edge and leaves from the next. Ring requests cross into
+the main domain by a four-phase handshake. The
 ring node loads the write bit, address and data into holding registers, which are not reset and stay stable while
 the request is high, and raises the request. The main side serves a rising edge of its synchronised request, loads
 the result (status and read data), and raises the acknowledge. The ring node forwards the frame with the result,
 drops the request and starts no new request until it sees the acknowledge low. The main side drops the
 acknowledge when it sees the request low. Every configuration register lives in the main domain.
+
+A request sampled at ring edge A is held and raised at A+1. The main side registers the request's rise after its
+two synchroniser flops and the answer and acknowledge one edge later, within five ``clk`` cycles (4.7 ns), so the
+acknowledge is sampled at A+2 and passes its second flop at A+3. The answer is registered at A+4 and forwarded
+from A+5. A metastable sample of the acknowledge adds one edge, and a frame passing through in the same cycle adds
+another, so the answer leaves by A+7 at the latest, one edge inside the limit of 8 in *Row encoder interface*.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +473,9 @@ acknowledge when it sees the request low. Every configuration register lives in 
      - main to ring
      - ``wfe_sync``, the result registers stable while the acknowledge is high
    * - main reset state
-     - ``rst_n`` to ring
-     - ``wfe_sync`` on both edges, not cleared by the ring reset
+     - main to ring
+     - the main domain's synchronised reset, from ``wfe_reset_sync``, through a ``wfe_sync`` on ``ring_clk``, so
+       both its edges are synchronised. The ring reset does not clear the copy.
    * - ``rst_n``, ``ring_rst_n``
      - pin to own domain
      - ``wfe_reset_sync``
@@ -435,9 +489,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchroniser
 (``wfe_reset_sync``) whose output asserts at once and releases at the second rising edge of its clock after the pin
-rises. Behind it every register of the domain is reset synchronously, and the synchroniser flops are the only ones
-with an asynchronous clear. The enable of every clock gate in front of reset registers includes the reset. Memory contents are not
-reset.
+rises. Behind it every control register of the domain is reset synchronously, data registers (values, bytes,
+frames and descriptors) have no reset, and the synchroniser flops are the only ones with an asynchronous clear. The
+enable of every clock gate in front of reset registers includes the reset. Memory contents are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -446,17 +500,21 @@ reset.
    * - Reset
      - Effect
    * - main alone
-     - Every main-domain register takes its reset value. The configuration returns to its defaults, CTRL.enable
-       to 0, both slots are empty, slot 0 is expected, and the pipeline, queues and output slice are empty.
-       ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first ``clk`` edge, and a record partly sent is
-       cut off. After the reset ``s_axis_tready`` stays low until CTRL.enable is written 1. Once the ring node sees
-       the main reset state, it drops its request, forwards a held frame with status 3 and answers new requests for
-       this node with status 3 until it sees the release. Frames for other nodes pass as usual.
+     - Every main-domain control register takes its reset value. The configuration returns to its defaults,
+       CTRL.enable to 0, both slots are empty, slot 0 is expected, and the pipeline, queues and output slice are
+       empty. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first ``clk`` edge after ``rst_n`` falls, and
+       a record partly sent is cut off. A beat that the source transfers at that edge is discarded. After the reset
+       ``s_axis_tready`` stays low until CTRL.enable is written 1. The ring node's copy of the main reset state
+       follows two or three ``ring_clk`` edges later. From then on the node drops its request, forwards a held frame
+       with status 3 and answers new requests for this node with status 3 until the copy shows the release. Frames
+       for other nodes pass as usual.
    * - ring alone
      - ``ring_out_valid`` is low, arriving frames are dropped, a held frame is lost and the request is low. The main
        domain runs on. A request already raised is served at most once and its answer is lost. The main side sees
        the request fall and drops its acknowledge. A repeated access does no harm because every register access is
-       idempotent (STATUS bit 1 is cleared by writing 1, not by a read).
+       idempotent (STATUS bit 1 is cleared by writing 1, not by a read). The ring node's copy of the main reset
+       state keeps sampling through the ring reset, so a request for this node sampled at the first edge after the
+       ring reset ends is served.
    * - both
      - Each domain as above, released in either order. While the main domain stays in reset after the ring
        domain, requests for this node are answered with status 3.
@@ -464,18 +522,21 @@ reset.
 Each reset must be held low for at least 40 ns, four ``ring_clk`` cycles. This is long enough for the following
 reasons.
 
-* A 40 ns pulse contains four rising edges of ``ring_clk``. The ring domain's synchronous reset needs one of them.
-  The ring node's copy of the main reset state needs two clean samples to capture the pulse when the first sample
-  is metastable, and four leave a margin. Without that capture a request raised during a main reset would never be
-  served, because the main side's request synchroniser resets to 1 and sees no rising edge, and the ring's only
-  frame would be held for good.
-* The copy of the main reset state samples ``rst_n`` during a ring reset too, and settles within two of its edges,
-  so it is valid when the ring domain leaves reset.
+* A 40 ns pulse contains at least three rising edges of ``ring_clk``, and the ring domain's synchronous reset needs
+  one of them.
+* The main domain's synchronised reset outlasts the pin by one to two ``clk`` cycles, so it stays low for more than
+  40.9 ns and contains at least four rising edges of ``ring_clk``. The ring node's copy of it needs two clean
+  samples to capture the pulse when the first sample is metastable, and four leave a margin. Without that capture a
+  request raised during a main reset would never be served, because the main side's request synchroniser resets to
+  1 and sees no rising edge, and the ring's only frame would be held for good.
+* The copy of the main reset state is not cleared by a ring reset. It samples the main domain's state at every
+  edge, so it is settled by the end of the 40 ns pulse whatever its state at power-up.
 * A ring reset drops the request at its first edge. The main side sees the request low and drops the acknowledge
   within about three ``clk`` cycles, so the acknowledge is low well before the ring domain leaves reset.
-* A main reset of 40 ns spans 42 ``clk`` cycles, and one edge clears every register, including the stream port
-  registers and the output slice.
-* In ``shift`` the synchronisers are bypassed and the pin resets every register at each of the four edges.
+* A main reset of 40 ns spans 42 ``clk`` cycles, and one edge clears every control register, including the stream
+  port registers and the output slice.
+* In ``shift`` the synchronisers are bypassed and the pin resets every control register at each of the four
+  edges.
 
 Modes and test structures
 =========================
@@ -535,7 +596,7 @@ Memories
 
 The macro area is 8 × 8.36 × 33.60 + 4 × 16.72 × 84.00 = 2,247 + 5,618 = 7,865 um². Both macros have typical views
 only, so their timing figures are estimates and they are derated by 10%. Their clock-to-output time is 218 ps and
-their input setup time 50 ps. The simulation models and wrappers are the project's own.
+their input setup and hold times are 50 ps. The simulation models and wrappers are the project's own.
 
 Floorplan
 =========
@@ -543,15 +604,43 @@ Floorplan
 Outline
 -------
 
-The core is sized from the netlist that is placed, after the scan swap and clock gates:
+The core is sized from the synthesized netlist with every flop counted at the area of its scan flop, because the
+scan swap follows in the floorplan step:
 
    core area = (standard-cell area + 7,865 um²) / 0.48, width : height = 1.6 : 1
 
-with the width along the data flow, west to east. The scan swap adds about 12% to the synthesized area. An estimate
-of 5,400 um² of placed cells gives 27,635 um², a core of 210 × 131 um (width = sqrt(1.6 × area)).
+with the width along the data flow, west to east. At 4 lanes the netlist has 7,458 um² of standard cells, and
+counting its 9,203 flops as ``SDFHx1`` adds 671 um² (9%), so
+
+   core area = (8,128 + 7,865) / 0.48 = 33,320 um², width = sqrt(1.6 × 33,320) = 230.9 um.
+
+The height, 144.3 um, is rounded to whole rows of 0.27 um, 535 rows or 144.45 um. The core is therefore
+230.90 × 144.45 um (33,354 um², 48.0% filled at the start), and the die adds 2.16 um (8 rows) on every side,
+235.22 × 148.77 um.
+
+Macros
+------
+
+Macros are placed in R0 or MY only, so their M4 pins stay horizontal. A pair of macros faces a common channel with
+its pin edges, the even macro in MY on the west and the odd macro in R0 on the east. Every macro keeps a halo of
+1.08 um (4 rows) free of standard-cell rows.
+
+* Bank pairs (banks 2k and 2k+1) face a 12 um channel, so a pair is 2 × 8.36 + 12 = 28.72 um wide. The array is
+  two pairs wide and two high with 7.56 um (28 rows) between pairs, 2 × 28.72 + 7.56 = 65.00 um by
+  2 × 33.60 + 7.56 = 74.76 um. Pairs 0 and 1 form the south row, pair 0 to the west. The array starts 15.12 um from
+  the west edge of the core and is centred on the core's height.
+* Buffer pairs (macros 0 and 1, macros 2 and 3) face a 14.04 um channel, so a pair is 2 × 16.72 + 14.04 = 47.48 um
+  wide. Pair 0 lies to the west, 5.4 um from pair 1, so the buffer is 2 × 47.48 + 5.4 = 100.36 um by 84.00 um. It
+  is flush with the north edge of the core and ends 15.12 um from its east edge.
+
+The port registers of each pair are placed in its channel. Seven soft placement blockages cover the gaps between
+macros that no pin edge faces (between the two bank pairs of each row, in line with each bank between the two bank
+rows, and between the buffer pairs), so that only buffers are placed there.
 
 Regions
 -------
+
+Logic is not fenced. It is placed between the macros and the pins that it connects to, in the following regions.
 
 .. list-table::
    :header-rows: 1
@@ -561,35 +650,26 @@ Regions
      - Size (um)
      - Contents
    * - west strip
-     - 15 wide
-     - input stream registers within 10 um of their pins, ``s_axis_tready``, write rotator
-   * - bank array, centred vertically
-     - 65 × 75
-     - the eight banks, their port registers and hold buffers
+     - 15.1 wide
+     - input stream registers next to their pins, ``s_axis_tready``, write rotator
+   * - bank array
+     - 65.0 × 74.8
+     - the eight banks, their port registers and hold buffers in the channels
    * - centre
-     - about 20 wide
-     - read rotator, lanes and packer
-   * - record buffer, flush with the north edge
-     - 100 × 84
-     - the four buffer macros, the packer's write registers and the aligner's read registers
-   * - south-east band and east strip
-     - 110 × 47, 10 wide
-     - length tracker, aligner, output slice next to the east pins
+     - 35.3 wide
+     - read rotator, row reader entries, lanes and packer
+   * - record buffer
+     - 100.4 × 84.0
+     - the four buffer macros, the packer's write registers and the aligner's read registers in the channels
+   * - south-east band, under the buffer
+     - 115.5 × 60.4
+     - length tracker, aligner, output slice
+   * - east strip
+     - 15.1 wide
+     - output slice next to the east pins
    * - south edge, centre
      -
      - ring node, registers, reset synchronisers
-
-Macros are placed in R0 or MY only, so their M4 pins stay horizontal. A pair of macros faces a common channel with
-its pin edges, the even macro in MY on the west and the odd macro in R0 on the east.
-
-* Bank pairs (banks 2k and 2k+1) face a 12 um channel, so a pair is 2 × 8.36 + 12 = 28.7 um wide. The array is two
-  pairs wide and two high with 8 um between pairs, 2 × 28.7 + 8 = 65.4 um by 2 × 33.6 + 8 = 75.2 um. Pairs 0 and 1
-  form the west column, pair 0 to the south.
-* Buffer pairs (macros 0 and 1, macros 2 and 3) face a 14 um channel, so a pair is 2 × 16.72 + 14 = 47.4 um wide.
-  Pair 0 lies to the west, 5 um from pair 1, 99.9 um by 84.0 um in all.
-
-The port registers of each pair are placed in its channel. The gaps between pairs, which face the backs of macros,
-carry soft placement blockages so that only buffers are placed there.
 
 Pins
 ----
@@ -616,23 +696,33 @@ Pins
      - 83
      - M5
 
-The ``s_axis_tdata`` pins span the height of the bank array, 512 pins in about 72 um, a pitch of 0.14 um or about
-three M4 tracks, with the stream's control pins just south of them. The ``m_axis_*`` pins are spread along the east
-edge. The south pins are grouped by interface around the ring node.
+Pins are placed on the die edge, evenly spread within each group, with bus bits from the highest down. The 512
+``s_axis_tdata`` pins span 72 um centred on the die's height, inside the height of the bank array, at a pitch of
+0.141 um or about three M4 tracks, bit 511 at the north end. The stream's ten control pins lie in the 5 um below
+them. The 288 ``m_axis_tdata`` and ``m_axis_tkeep`` pins run along the east edge from 6 um below its north end to
+6 um above its south end, a pitch of 0.476 um, and ``m_axis_tlast``, ``m_axis_tvalid`` and ``m_axis_tready`` lie
+3 to 4.5 um from the south-east corner. The south pins are grouped by interface around the ring node. Measured from
+the middle of the south edge, ``scan_in``, ``scan_en`` and ``test_mode`` lie 60 to 44 um west, the clocks and
+resets 40 to 34 um west, ``ring_node_id`` and the ring inputs from 30 um west to 4 um east, the ring outputs 8 to
+37 um east and ``scan_out`` 44 to 52 um east.
 
 Power grid
 ==========
 
 The grid has the following layers.
 
-* M1 and M2 followpins along the standard-cell rows.
-* M5 vertical and M6 horizontal straps over the core and across the macros, connected to the macros' M4 supply
-  stripes.
-* M7 vertical straps, which are the block's supply pins and on which the chip's grid lands.
+* M1 and M2 followpins, 0.018 um wide, along the standard-cell rows.
+* M5 vertical straps, 0.12 um wide, and M6 horizontal straps, 0.288 um wide, a VDD and VSS pair every 5.4 um, over
+  the core and across the macros. The M5 straps that cross a macro connect to its M4 supply stripes.
+* M7 vertical straps, 0.544 um wide, a VDD and VSS pair every 10.8 um, 22 of each over the full height of the
+  core. They are the block's supply pins, on which the chip's grid lands.
 
-Signals route on M2 to M7. Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V, with each
+The M6 to M7 vias are placed at a cut pitch of 0.078 um, because the grid generator otherwise packs V6 cuts 34 nm
+apart, under the 45 nm spacing of the DRC deck. Signals route on M2 to M7.
+
+Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V, counted from the M7 pins, with each
 ``fakeregfile_128x64`` taken at 1.5 mW and each ``fakeram_256x128`` at 3.0 mW (24 mW of macros, estimates) and the
-standard cells at the activity of the workload run.
+standard cells at the activity of the workload run. The drop in the chip's grid down to the M7 pins adds to it.
 
 Timing budgets
 ==============
@@ -640,7 +730,7 @@ Timing budgets
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, hold is closed at the fast corner, and cells and nets carry a
 5% derate (10% on the macros). Port budgets count from the mean clock arrival at the port registers, and the
 arrival at every port register must lie within 5% of the period of that mean, 47 ps for ``clk`` and 500 ps for
-``ring_clk``. The derate is taken out of the budgets below, so each is for underated delay.
+``ring_clk``. The derate is taken out of the budgets below, so each is for delay before derating.
 
 .. list-table::
    :header-rows: 1
@@ -686,11 +776,12 @@ The change does the following.
 * It adds one flop, CTRL bit 1. When the bit is 1, a lane whose value is zero sends neither tag nor value,
   whatever its encoding. Its length, its share of the prefix sums and its byte enables are zero, so the packer and
   the length tracker count no bytes for it.
-* It lands in lane stage L2, ahead of the packer loop, and uses the zero detect that L1 already computes for the
-  varint length. The packer, length tracker and aligner are not changed, because they already handle lane lengths
+* It lands in lane stage L2, ahead of the packer loop, and uses the zero flag that L1 already registers for
+  ``is_zero``. The packer, length tracker and aligner are not changed, because they already handle lane lengths
   of 0.
 * It adds or moves at most 250 cells. Placement and the clock tree stay frozen, and the new flop joins an existing
-  clock leaf and scan chain. Whitespace near the lanes and the register block is kept for it.
+  clock leaf and scan chain. The starting utilisation of 48% leaves whitespace near the lanes and the register
+  block for it.
 
 The following rules are fixed now, and the base aligner, packer and length tracker support them.
 
