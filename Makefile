@@ -15,7 +15,7 @@ VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 all: ci
 
 # what CI runs
-ci: lint model-test unit trace-check test flow-ci early floorplan-check
+ci: lint model-test unit trace-check xprop-rtl selftest-xprop test flow-ci early floorplan-check
 
 # the sign-off command on the sources
 test:
@@ -56,10 +56,14 @@ early: flow-ci
 floorplan-check: flow-ci
 	scripts/check_floorplan.sh $(PLACED_ODB)
 
+# every result from a clean checkout: the layout to GDS and its views, the sign-off command, the own scripts
 signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(MAKE) final views
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/wfe
+	$(MAKE) signoff-scripts selftest latency
 
 clean:
 	rm -rf $(BUILD)/*
 
 include flow/flow.mk
+include signoff.mk
