@@ -147,6 +147,8 @@ reading of the fixed plan.
        source transfers at the first ``clk`` edge after ``rst_n`` falls is discarded, and a beat taken by the sink
        at that edge is cut from its record.
      - minor
-     - Open. Gating both handshakes with the asynchronously asserted reset removes the case; it is not in the RTL
-       yet, and the specification states the present behaviour.
+     - Open. Gating both handshakes with the asynchronously asserted reset removes the case. With that gating the
+       testbench stops converging in Verilator, because its virtual interface is triggered again at every
+       evaluation of a combinational output, so the bench's port connection must change first. The specification
+       states the present behaviour.
      - none yet
