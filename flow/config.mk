@@ -50,8 +50,18 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(WFE_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(WFE_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(WFE_SCRIPTS)/place_report.tcl
+
+# clock tree of LVT buffers, with small leaf clusters for the slew at the slow corner
+export PRE_CTS_TCL = $(WFE_SCRIPTS)/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# port budgets follow the built tree, so repair waits for the SDC to be read again in post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WFE_SCRIPTS)/post_cts.tcl
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0
@@ -61,3 +71,6 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
+
+# final report: the extracted parasitics at each corner
+export POST_FINAL_REPORT_TCL = $(WFE_SCRIPTS)/final_report.tcl

@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-congestion flow-ci flow-clean
+.PHONY: synth floorplan place place-congestion cts route final views layout-picture flow-ci flow-clean
 
 synth:
 	$(ORFS) synth
@@ -27,6 +27,34 @@ place:
 
 place-congestion: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# hand-off views, one corner a session, so that neither model takes the other's delays
+# The models are written from the SDC without set_driving_cell, which would count a port driver into every arc.
+VIEWS = $(abspath $(BUILD))/views
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/wfe.sdc
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wfe.gds
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS)/wfe_model.sdc
+	for corner in slow fast; do \
+		$(ORFS) run CORNERS=$$corner WFE_VIEWS=$(VIEWS) RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+			RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+
+PYTHON_EXE ?= python3
+
+layout-picture: final
+	$(PYTHON_EXE) flow/scripts/layout_png.py $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/reports/layout.png
 
 # a name in the SDC that matches nothing is only a warning in OpenSTA
 flow-ci: place

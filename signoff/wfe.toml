@@ -1,5 +1,7 @@
 include = "signoff/wfe.limits.toml"
 design = "design.json"
+# the tools get twice their usual time on 57,000 cells and the hold buffers
+patience = 2
 
 [files]
 synth = "build/flow/results/asap7/wfe/base/1_2_yosys.v"
@@ -66,6 +68,17 @@ reason = "the held frame stays stable while the request is high, and the main si
 scheme = "qualified"
 from = ["u_regs.response_status", "u_regs.response_data"]
 reason = "the answer stays stable while the acknowledge is high, and the ring side captures it once its acknowledge synchroniser rises"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup"]
+modes = ["shift"]
+reason = "scan chain 7 passes from the ring domain's flops to the main domain's through the lockup latch, while both clocks shift in one phase"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch in scan chain 7 between the ring domain and the main domain. It is open while ring_clk is low, so the last ring bit holds across the main clock's edge."
 
 [[inserted]]
 hold = { scan_en = 0 }
