@@ -44,3 +44,21 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - n/a
      - n/a
      - worst first-byte latency 11 cycles
+   * - r04_first_full_pass
+     - 255b584 (RTL), d06bb5b (flow)
+     - global route; detailed route unfinished
+     - -17.3
+     - -59.8
+     - +11.1
+     - 0
+     - 2,992 router markers in iteration 3, not finished
+     - 17,759 um2, 53.2% of the core, 82,810 cells
+   * - r05_ci_placement
+     - d06bb5b
+     - detailed placement with scan chains (CI)
+     - +26.6
+     - 0
+     - -12.7 (before the clock tree)
+     - not run
+     - not run
+     - 47.9% of the core, 16.6% SLVT
