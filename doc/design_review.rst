@@ -147,8 +147,9 @@ reading of the fixed plan.
        source transfers at the first ``clk`` edge after ``rst_n`` falls is discarded, and a beat taken by the sink
        at that edge is cut from its record.
      - minor
-     - Open. Gating both handshakes with the asynchronously asserted reset removes the case. With that gating the
-       testbench stops converging in Verilator, because its virtual interface is triggered again at every
-       evaluation of a combinational output, so the bench's port connection must change first. The specification
-       states the present behaviour.
-     - none yet
+     - Fixed. ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` are gated with the output of their
+       domain's reset synchroniser, which asserts with the pin. The testbench takes the outputs through an
+       interface of their own, because Verilator did not converge with a combinational output in the interface
+       that drives the inputs.
+     - every bench run judges the three signals at each clock edge while a reset pin is low (``test=resets`` and
+       ``test=mixed`` failed on the ungated RTL)

@@ -153,8 +153,8 @@ main reset and toggles each time a TLAST beat in the expected slot is accepted. 
 accepted beat in the expected slot until its TLAST beat in the expected slot is accepted. Once that TLAST beat has
 reached the banks, the row reader starts on the slot.
 
-``s_axis_tready`` is a register. It is 0 while the main domain is in reset and in the following cases, and 1
-otherwise.
+``s_axis_tready`` comes from a register, gated with the main domain's reset. It is 0 while the main domain is in
+reset and in the following cases, and 1 otherwise.
 
 * The expected slot still holds a batch that the row reader has not finished reading.
 * CTRL.enable is 0 and no batch is open.
@@ -395,16 +395,15 @@ of its clock after its reset pin rises.
    * - Reset
      - Seen at the ports
    * - main
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first ``clk`` edge after ``rst_n`` falls, and a
-       record partly sent is cut off. A beat that the source transfers at that edge is discarded. Every register
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_n`` falls, so no beat is transferred at any
+       ``clk`` edge while the pin is low, and a record partly sent is cut off. Every register
        takes its reset value, and ``s_axis_tready`` stays low after the reset until CTRL.enable is written 1. A
        request held by the ring node is forwarded with status 3 from the fourth rising edge of ``ring_clk`` after
        ``rst_n`` falls at the latest, or the fifth when a frame passing through leaves at the fourth, unless its
        answer has already left. Requests for this node sampled up to the third rising edge of ``ring_clk`` after
        ``rst_n`` rises may still be answered with status 3, and those sampled from the fourth edge on are served.
    * - ring
-     - ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n`` falls, and arriving frames
-       are dropped. A held request is lost, its access is made at most once, and the main domain is otherwise
+     - ``ring_out_valid`` falls as soon as ``ring_rst_n`` falls, and arriving frames are dropped. A held request is lost, its access is made at most once, and the main domain is otherwise
        unaffected. Frames are handled again from the third ``ring_clk`` edge after ``ring_rst_n`` rises, and a
        request for this node sampled at that edge is served, because the ring domain's copy of the main reset
        state keeps running through a ring reset.

@@ -502,14 +502,15 @@ enable of every clock gate in front of reset registers includes the reset. Memor
    * - main alone
      - Every main-domain control register takes its reset value. The configuration returns to its defaults,
        CTRL.enable to 0, both slots are empty, slot 0 is expected, and the pipeline, queues and output slice are
-       empty. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first ``clk`` edge after ``rst_n`` falls, and
-       a record partly sent is cut off. A beat that the source transfers at that edge is discarded. After the reset
+       empty. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the synchroniser's output, so they fall as
+       soon as ``rst_n`` falls and no beat is transferred at any edge in reset. A record partly sent is cut off.
+       After the reset
        ``s_axis_tready`` stays low until CTRL.enable is written 1. The ring node's copy of the main reset state
        follows two or three ``ring_clk`` edges later. From then on the node drops its request, forwards a held frame
        with status 3 and answers new requests for this node with status 3 until the copy shows the release. Frames
        for other nodes pass as usual.
    * - ring alone
-     - ``ring_out_valid`` is low, arriving frames are dropped, a held frame is lost and the request is low. The main
+     - ``ring_out_valid``, gated like the stream handshakes, falls with the pin, arriving frames are dropped, a held frame is lost and the request is low. The main
        domain runs on. A request already raised is served at most once and its answer is lost. The main side sees
        the request fall and drops its acknowledge. A repeated access does no harm because every register access is
        idempotent (STATUS bit 1 is cleared by writing 1, not by a read). The ring node's copy of the main reset

@@ -121,6 +121,14 @@ module wfe import wfe_pkg::*; (
   assign rst = ~rst_n_sync;
   assign ring_rst = ~ring_rst_n_sync;
 
+  // handshakes closed while the reset is asserted, which happens ahead of the clock edge that clears them
+  logic ingest_ready;
+  logic slice_valid;
+  logic ring_valid;
+  assign s_axis_tready = ingest_ready & rst_n_sync;
+  assign m_axis_tvalid = slice_valid & rst_n_sync;
+  assign ring_out_valid = ring_valid & ring_rst_n_sync;
+
   // register ring
   wfe_ring u_ring (
     .ring_clk        (ring_clk),
@@ -130,7 +138,7 @@ module wfe import wfe_pkg::*; (
     .ring_node_id    (ring_node_id),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
+    .ring_out_valid  (ring_valid),
     .ring_out_data   (ring_out_data),
     .request         (request),
     .request_write   (request_write),
@@ -176,7 +184,7 @@ module wfe import wfe_pkg::*; (
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
+    .s_axis_tready (ingest_ready),
     .enable        (enable),
     .rows          (rows),
     .columns       (columns),
@@ -321,7 +329,7 @@ module wfe import wfe_pkg::*; (
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (slice_valid),
     .m_axis_tready (m_axis_tready),
     .batch_sent    (batch_sent),
     .empty         (slice_empty)

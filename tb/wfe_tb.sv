@@ -10,20 +10,26 @@ interface wfe_tb_ports;
   logic [6:0] s_axis_tuser;
   logic s_axis_tlast;
   logic s_axis_tvalid;
+  logic m_axis_tready;
+  logic ring_in_valid;
+  logic [27:0] ring_in_data;
+  logic [2:0] ring_node_id;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+endinterface
+
+interface wfe_tb_outputs;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic s_axis_tready;
   logic [255:0] m_axis_tdata;
   logic [31:0] m_axis_tkeep;
   logic m_axis_tlast;
   logic m_axis_tvalid;
-  logic m_axis_tready;
-  logic ring_in_valid;
-  logic [27:0] ring_in_data;
   logic ring_out_valid;
   logic [27:0] ring_out_data;
-  logic [2:0] ring_node_id;
-  logic scan_en;
-  logic test_mode;
-  logic [7:0] scan_in;
   logic [7:0] scan_out;
 endinterface
 
@@ -99,6 +105,7 @@ module wfe_tb;
 
   class wfe_bench;
     virtual wfe_tb_ports pins;
+    virtual wfe_tb_outputs outs;
 
     // run state
 
@@ -223,11 +230,18 @@ module wfe_tb;
         finish_run();
     endfunction
 
+    // the handshakes are judged as the source and the sink see them at the edge, the first one in reset included
     function void main_edge();
       if (pins.rst_n)
         reset_edges = 0;
       else
         reset_edges++;
+      if (started && pins.rst_n === 1'b0) begin
+        if (outs.s_axis_tready !== 1'b0)
+          fail("s_axis_tready not low at a clk edge during the main reset");
+        if (outs.m_axis_tvalid !== 1'b0)
+          fail("m_axis_tvalid not low at a clk edge during the main reset");
+      end
     endfunction
 
     function void ring_edge();
@@ -235,6 +249,8 @@ module wfe_tb;
         ring_reset_edges = 0;
       else
         ring_reset_edges++;
+      if (started && pins.ring_rst_n === 1'b0 && outs.ring_out_valid !== 1'b0)
+        fail("ring_out_valid not low at a ring_clk edge during the ring reset");
     endfunction
 
     // stimulus helpers
@@ -416,11 +432,11 @@ module wfe_tb;
     function void check_input_ready();
       int slot = ingest.expected_slot;
       bit may_take = enable_state == 1 || ingest.batch_open;
-      if (pins.s_axis_tready && slot_pending[slot] && cycle < slot_read_bound[slot])
+      if (outs.s_axis_tready && slot_pending[slot] && cycle < slot_read_bound[slot])
         fail($sformatf("s_axis_tready high while slot %0d still holds an unread batch", slot));
-      if (pins.s_axis_tready && enable_state == 0 && !ingest.batch_open && cycle > enable_known_cycle + 1)
+      if (outs.s_axis_tready && enable_state == 0 && !ingest.batch_open && cycle > enable_known_cycle + 1)
         fail("s_axis_tready high with CTRL.enable 0 and no batch open");
-      if (!pins.s_axis_tready && may_take && enable_state != ENABLE_UNKNOWN && !slot_pending[slot] &&
+      if (!outs.s_axis_tready && may_take && enable_state != ENABLE_UNKNOWN && !slot_pending[slot] &&
           cycle > slot_free_cycle[slot] + 16 && cycle > enable_known_cycle + 16 && cycle > reset_release_cycle + 16)
         fail($sformatf("s_axis_tready low although slot %0d is free since cycle %0d (enable %0d, batch open %0d)",
                        slot, slot_free_cycle[slot], enable_state, ingest.batch_open));
@@ -445,7 +461,7 @@ module wfe_tb;
       end
       if (pins.rst_n && judging) begin
         check_input_ready();
-        if (pins.s_axis_tvalid && pins.s_axis_tready) begin
+        if (pins.s_axis_tvalid && outs.s_axis_tready) begin
           if (input_queue.size() == 0) begin
             fail("testbench: input handshake with an empty queue");
           end else begin
@@ -470,7 +486,7 @@ module wfe_tb;
     endfunction
 
     function void check_beat();
-      logic [31:0] keep = pins.m_axis_tkeep;
+      logic [31:0] keep = outs.m_axis_tkeep;
       int count = $countones(keep);
       int records = 0;
       int headers = 0;
@@ -487,13 +503,13 @@ module wfe_tb;
         fail($sformatf("m_axis_tkeep 0x%08h is not a contiguous run from byte 0", keep));
       for (int j = 0; j < count; j++) begin
         if (expected.size() == 0) begin
-          fail($sformatf("output byte %0d of a beat with no byte expected (0x%02h)", j, pins.m_axis_tdata[8*j +: 8]));
+          fail($sformatf("output byte %0d of a beat with no byte expected (0x%02h)", j, outs.m_axis_tdata[8*j +: 8]));
           return;
         end
         entry = expected.pop_front();
-        if (pins.m_axis_tdata[8*j +: 8] != entry.value)
+        if (outs.m_axis_tdata[8*j +: 8] != entry.value)
           fail($sformatf("batch %0d record %0d byte %0d (beat byte %0d): 0x%02h, expected 0x%02h",
-                         entry.batch, entry.record, entry.offset, j, pins.m_axis_tdata[8*j +: 8], entry.value));
+                         entry.batch, entry.record, entry.offset, j, outs.m_axis_tdata[8*j +: 8], entry.value));
         if (entry.item_length > count - j)
           fail($sformatf("batch %0d record %0d: %s split between beats", entry.batch, entry.record,
                          entry.record_start ? "prefix" : "group header"));
@@ -508,10 +524,10 @@ module wfe_tb;
         if (entry.batch_end) begin
           if (j != count - 1)
             fail($sformatf("beat carries %0d bytes past the end of batch %0d", count - 1 - j, entry.batch));
-          if (!pins.m_axis_tlast)
+          if (!outs.m_axis_tlast)
             fail($sformatf("m_axis_tlast low on the beat that ends batch %0d", entry.batch));
           batch_sent(entry.batch);
-        end else if (j == count - 1 && pins.m_axis_tlast) begin
+        end else if (j == count - 1 && outs.m_axis_tlast) begin
           fail($sformatf("m_axis_tlast inside batch %0d (record %0d byte %0d)", entry.batch, entry.record,
                          entry.offset));
         end
@@ -524,18 +540,18 @@ module wfe_tb;
 
     function void drive_output();
       if (output_held && pins.rst_n) begin
-        if (!pins.m_axis_tvalid)
+        if (!outs.m_axis_tvalid)
           fail("m_axis_tvalid dropped before m_axis_tready");
-        else if (pins.m_axis_tdata != held_data || pins.m_axis_tkeep != held_keep || pins.m_axis_tlast != held_last)
+        else if (outs.m_axis_tdata != held_data || outs.m_axis_tkeep != held_keep || outs.m_axis_tlast != held_last)
           fail("m_axis_tdata, m_axis_tkeep or m_axis_tlast changed while waiting for m_axis_tready");
       end
       pins.m_axis_tready = !output_blocked && stall_rng.chance(output_ready_percent);
-      if (pins.rst_n && judging && pins.m_axis_tvalid && pins.m_axis_tready)
+      if (pins.rst_n && judging && outs.m_axis_tvalid && pins.m_axis_tready)
         check_beat();
-      output_held = pins.rst_n && judging && pins.m_axis_tvalid && !pins.m_axis_tready;
-      held_data = pins.m_axis_tdata;
-      held_keep = pins.m_axis_tkeep;
-      held_last = pins.m_axis_tlast;
+      output_held = pins.rst_n && judging && outs.m_axis_tvalid && !pins.m_axis_tready;
+      held_data = outs.m_axis_tdata;
+      held_keep = outs.m_axis_tkeep;
+      held_last = outs.m_axis_tlast;
     endfunction
 
     // The ports must match the recorded run cycle for cycle. Data are compared only where they are valid, since
@@ -582,23 +598,23 @@ module wfe_tb;
       if (started) begin
         cycle++;
         sample.cycle = cycle;
-        sample.s_axis_tready = pins.s_axis_tready;
-        sample.m_axis_tvalid = pins.m_axis_tvalid;
-        sample.m_axis_tlast = pins.m_axis_tlast;
-        sample.m_axis_tkeep = pins.m_axis_tkeep;
-        sample.m_axis_tdata = pins.m_axis_tdata;
-        sample.ring_out_valid = pins.ring_out_valid;
-        sample.ring_out_data = pins.ring_out_data;
-        sample.scan_out = pins.scan_out;
+        sample.s_axis_tready = outs.s_axis_tready;
+        sample.m_axis_tvalid = outs.m_axis_tvalid;
+        sample.m_axis_tlast = outs.m_axis_tlast;
+        sample.m_axis_tkeep = outs.m_axis_tkeep;
+        sample.m_axis_tdata = outs.m_axis_tdata;
+        sample.ring_out_valid = outs.ring_out_valid;
+        sample.ring_out_data = outs.ring_out_data;
+        sample.scan_out = outs.scan_out;
         if (trace.size() > 0 && judging)
           check_trace();
         // judged from the second edge, because Verilator can miss the asynchronous clear of the reset synchroniser
         // when the pin reaches it through logic (as in the netlists of the mutant runs), and the synchronous path
         // then takes one edge longer
         if (!pins.rst_n && reset_edges >= 2) begin
-          if (pins.s_axis_tready)
+          if (outs.s_axis_tready)
             fail("s_axis_tready high during the main reset");
-          if (pins.m_axis_tvalid)
+          if (outs.m_axis_tvalid)
             fail("m_axis_tvalid high during the main reset");
         end
         drive_input();
@@ -633,7 +649,7 @@ module wfe_tb;
       logic [28:0] arriving;
       if (started) begin
         ring_cycle++;
-        if (!pins.ring_rst_n && ring_reset_edges >= 2 && pins.ring_out_valid)
+        if (!pins.ring_rst_n && ring_reset_edges >= 2 && outs.ring_out_valid)
           fail("ring_out_valid high during the ring reset");
 
         // pass-through timing
@@ -641,7 +657,7 @@ module wfe_tb;
           void'(pass_checks.pop_front());
         if (pass_checks.size() > 0 && pass_checks[0].ring_cycle == ring_cycle) begin
           pass_check_t check = pass_checks.pop_front();
-          if (check.judged && ring_settled() && (!pins.ring_out_valid || pins.ring_out_data != check.frame))
+          if (check.judged && ring_settled() && (!outs.ring_out_valid || outs.ring_out_data != check.frame))
             fail($sformatf("frame 0x%07h not forwarded unchanged at the ring_clk edge after the one that sampled it",
                            check.frame));
         end
@@ -650,7 +666,7 @@ module wfe_tb;
         arriving = ring_chain[OTHER_NODES - 1];
         for (int i = OTHER_NODES - 1; i > 0; i--)
           ring_chain[i] = ring_chain[i - 1];
-        ring_chain[0] = {pins.ring_out_valid && ring_judging, pins.ring_out_data};
+        ring_chain[0] = {outs.ring_out_valid && ring_judging, outs.ring_out_data};
         if (arriving[28])
           ring_receive(arriving[27:0]);
 
@@ -1856,12 +1872,14 @@ module wfe_tb;
       finish_run();
     endtask
 
-    function new(virtual wfe_tb_ports ports);
+    function new(virtual wfe_tb_ports ports, virtual wfe_tb_outputs outputs);
       pins = ports;
+      outs = outputs;
     endfunction
   endclass
 
   wfe_tb_ports pins();
+  wfe_tb_outputs outs();
   wfe_bench bench;
 
   wfe dut (
@@ -1873,21 +1891,21 @@ module wfe_tb;
     .s_axis_tuser(pins.s_axis_tuser),
     .s_axis_tlast(pins.s_axis_tlast),
     .s_axis_tvalid(pins.s_axis_tvalid),
-    .s_axis_tready(pins.s_axis_tready),
-    .m_axis_tdata(pins.m_axis_tdata),
-    .m_axis_tkeep(pins.m_axis_tkeep),
-    .m_axis_tlast(pins.m_axis_tlast),
-    .m_axis_tvalid(pins.m_axis_tvalid),
+    .s_axis_tready(outs.s_axis_tready),
+    .m_axis_tdata(outs.m_axis_tdata),
+    .m_axis_tkeep(outs.m_axis_tkeep),
+    .m_axis_tlast(outs.m_axis_tlast),
+    .m_axis_tvalid(outs.m_axis_tvalid),
     .m_axis_tready(pins.m_axis_tready),
     .ring_in_valid(pins.ring_in_valid),
     .ring_in_data(pins.ring_in_data),
-    .ring_out_valid(pins.ring_out_valid),
-    .ring_out_data(pins.ring_out_data),
+    .ring_out_valid(outs.ring_out_valid),
+    .ring_out_data(outs.ring_out_data),
     .ring_node_id(pins.ring_node_id),
     .scan_en(pins.scan_en),
     .test_mode(pins.test_mode),
     .scan_in(pins.scan_in),
-    .scan_out(pins.scan_out)
+    .scan_out(outs.scan_out)
   );
 
   // clocks
@@ -1937,7 +1955,7 @@ module wfe_tb;
       bench.ring_step();
 
   initial begin
-    bench = new(pins);
+    bench = new(pins, outs);
     bench.run();
   end
 
