@@ -147,9 +147,11 @@ reading of the fixed plan.
        source transfers at the first ``clk`` edge after ``rst_n`` falls is discarded, and a beat taken by the sink
        at that edge is cut from its record.
      - minor
-     - Fixed. ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` are gated with the output of their
-       domain's reset synchroniser, which asserts with the pin. The testbench takes the outputs through an
-       interface of their own, because Verilator did not converge with a combinational output in the interface
-       that drives the inputs.
-     - every bench run judges the three signals at each clock edge while a reset pin is low (``test=resets`` and
+     - Fixed. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the output of the main reset synchroniser,
+       which asserts with the pin. The testbench takes the outputs through an interface of their own, because
+       Verilator did not converge with a combinational output in the interface that drives the inputs.
+       ``ring_out_valid`` stays a plain register. The ring has no ready, so no transfer is accepted at this node's
+       output, and a gate there would put ``ring_rst_n`` on a path to a port with 4 ns of output delay, which no
+       bound of one main period can meet.
+     - every bench run judges both signals at each ``clk`` edge while ``rst_n`` is low (``test=resets`` and
        ``test=mixed`` failed on the ungated RTL)

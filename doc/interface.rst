@@ -403,7 +403,8 @@ of its clock after its reset pin rises.
        answer has already left. Requests for this node sampled up to the third rising edge of ``ring_clk`` after
        ``rst_n`` rises may still be answered with status 3, and those sampled from the fourth edge on are served.
    * - ring
-     - ``ring_out_valid`` falls as soon as ``ring_rst_n`` falls, and arriving frames are dropped. A held request is lost, its access is made at most once, and the main domain is otherwise
+     - ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n`` falls, and arriving frames
+       are dropped. A held request is lost, its access is made at most once, and the main domain is otherwise
        unaffected. Frames are handled again from the third ``ring_clk`` edge after ``ring_rst_n`` rises, and a
        request for this node sampled at that edge is served, because the ring domain's copy of the main reset
        state keeps running through a ring reset.

@@ -510,7 +510,7 @@ enable of every clock gate in front of reset registers includes the reset. Memor
        with status 3 and answers new requests for this node with status 3 until the copy shows the release. Frames
        for other nodes pass as usual.
    * - ring alone
-     - ``ring_out_valid``, gated like the stream handshakes, falls with the pin, arriving frames are dropped, a held frame is lost and the request is low. The main
+     - ``ring_out_valid`` is low, arriving frames are dropped, a held frame is lost and the request is low. The main
        domain runs on. A request already raised is served at most once and its answer is lost. The main side sees
        the request fall and drops its acknowledge. A repeated access does no harm because every register access is
        idempotent (STATUS bit 1 is cleared by writing 1, not by a read). The ring node's copy of the main reset

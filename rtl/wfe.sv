@@ -121,13 +121,11 @@ module wfe import wfe_pkg::*; (
   assign rst = ~rst_n_sync;
   assign ring_rst = ~ring_rst_n_sync;
 
-  // handshakes closed while the reset is asserted, which happens ahead of the clock edge that clears them
+  // stream handshakes closed while the main reset is asserted, which happens ahead of the clock edge that clears them
   logic ingest_ready;
   logic slice_valid;
-  logic ring_valid;
   assign s_axis_tready = ingest_ready & rst_n_sync;
   assign m_axis_tvalid = slice_valid & rst_n_sync;
-  assign ring_out_valid = ring_valid & ring_rst_n_sync;
 
   // register ring
   wfe_ring u_ring (
@@ -138,7 +136,7 @@ module wfe import wfe_pkg::*; (
     .ring_node_id    (ring_node_id),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_valid),
+    .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .request         (request),
     .request_write   (request_write),

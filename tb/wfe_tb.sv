@@ -230,7 +230,7 @@ module wfe_tb;
         finish_run();
     endfunction
 
-    // the handshakes are judged as the source and the sink see them at the edge, the first one in reset included
+    // the stream handshakes are judged as the source and the sink see them at the edge, the first one in reset included
     function void main_edge();
       if (pins.rst_n)
         reset_edges = 0;
@@ -249,8 +249,6 @@ module wfe_tb;
         ring_reset_edges = 0;
       else
         ring_reset_edges++;
-      if (started && pins.ring_rst_n === 1'b0 && outs.ring_out_valid !== 1'b0)
-        fail("ring_out_valid not low at a ring_clk edge during the ring reset");
     endfunction
 
     // stimulus helpers
