@@ -57,10 +57,13 @@ floorplan-check: flow-ci
 	scripts/check_floorplan.sh $(PLACED_ODB)
 
 # every result from a clean checkout: the layout to GDS and its views, the sign-off command, the own scripts
+# the own scripts run even when the command fails, and either failure fails the target
 signoff:
 	$(MAKE) final views
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/wfe
-	$(MAKE) signoff-scripts selftest latency
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/wfe || status=1; \
+	$(MAKE) -k signoff-scripts selftest latency || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

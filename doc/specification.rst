@@ -568,7 +568,8 @@ Chain 7 starts with the ring domain's flops, followed by a lockup latch and main
 last ring-domain bit for half a cycle, so skew between the two clock trees cannot cause a hold failure in shift.
 
 Every register group of 8 bits or more with a common load enable is clock gated through ``wfe_clock_gate``, one
-``ICGx1_ASAP7_75t_R``, whose test enable is ``scan_en``, so every gated flop shifts. ``test_mode`` makes each
+``ICGx1_ASAP7_75t_R`` (swapped to its SLVT twin in the layout, for its shorter enable setup), whose test enable is
+``scan_en``, so every gated flop shifts. ``test_mode`` makes each
 ``wfe_reset_sync`` pass its reset pin straight through, so that capture is controllable from the pins. The macros
 have no BIST.
 

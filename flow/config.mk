@@ -65,7 +65,7 @@ export POST_CTS_TCL = $(WFE_SCRIPTS)/post_cts.tcl
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2

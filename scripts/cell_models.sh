@@ -5,7 +5,7 @@ directory=${2:?usage: cell_models.sh NETLIST DIRECTORY}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$directory"
 
-# the latches and the clock gate have models of their own, since yosys leaves out the clock gate
+# the latches and the clock gates have models of their own, since yosys leaves out the clock gate
 libraries=()
 for vt in RVT LVT SLVT; do
   libraries+=("$platform"/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_${vt}_SS_nldm_211120.lib.gz)

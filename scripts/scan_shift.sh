@@ -43,7 +43,7 @@ scripts/cell_models.sh "$netlist" "$work" || fail "yosys could not write the cel
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --x-assign unique --x-initial unique --Mdir "$work/obj" --top-module scan_shift_tb -o scan_shift_tb \
-  "$work/cells.v" "$work/physical_cells.v" tests/scan/latch_cells.sv sim/ICGx1_ASAP7_75t_R.sv \
+  "$work/cells.v" "$work/physical_cells.v" tests/scan/latch_cells.sv sim/ICGx1_ASAP7_75t_R.sv sim/ICGx1_ASAP7_75t_SL.sv \
   sim/fakeregfile_128x64.sv sim/fakeram_256x128.sv "$netlist" tests/scan/scan_shift_tb.sv \
   > "$work/build.log" 2>&1 || fail "the testbench did not build: $(grep -m1 '%Error' "$work/build.log")"
 

@@ -37,7 +37,7 @@ if [[ $netlist != none ]]; then
     failures+=("yosys could not write the cell models, see $work/cells/cells.log")
   else
     simulate netlist "$work/cells/cells.v" "$work/cells/physical_cells.v" tests/scan/latch_cells.sv \
-      sim/ICGx1_ASAP7_75t_R.sv sim/fakeregfile_128x64.sv sim/fakeram_256x128.sv "$netlist"
+      sim/ICGx1_ASAP7_75t_R.sv sim/ICGx1_ASAP7_75t_SL.sv sim/fakeregfile_128x64.sv sim/fakeram_256x128.sv "$netlist"
   fi
 fi
 

@@ -21,8 +21,9 @@ proc port_registers {ports} {
   return [dict values $registers]
 }
 
-proc arrival_spread {pins} {
-  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+# with both corners loaded, the latest arrival is the slow corner's and the earliest the fast corner's
+proc arrival_spread {pins property} {
+  set arrivals [lmap pin $pins { get_property $pin $property }]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set deviation 0.0
   foreach arrival $arrivals {
@@ -34,9 +35,12 @@ proc arrival_spread {pins} {
 proc clock_report {file} {
   report_worst_slack -max
   sta::redirect_file_begin $file
-  report_clock_skew -setup -digits 1
-  report_clock_skew -hold -digits 1
-  report_clock_latency -digits 1
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_clock_skew -setup -scenes $corner -digits 1
+    report_clock_skew -hold -scenes $corner -digits 1
+    report_clock_latency -scenes $corner -digits 1
+  }
 
   # port registers, held to 5% of the period from their mean arrival
   set groups {
@@ -45,14 +49,16 @@ proc clock_report {file} {
   }
   foreach {clock patterns} $groups {
     set pins [port_registers [get_ports $patterns]]
-    lassign [arrival_spread $pins] count mean deviation low high
-    puts [format "port registers of %s: %d, clock arrival mean %.1f, %.1f to %.1f, largest deviation %.1f" \
-      $clock $count $mean $low $high $deviation]
     set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
-    foreach pin $pins {
-      set arrival [get_property $pin arrival_max_rise]
-      if {abs($arrival - $mean) > $limit} {
-        puts [format "  %s %.1f" [get_full_name $pin] $arrival]
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+      lassign [arrival_spread $pins $property] count mean deviation low high
+      puts [format "port registers of %s at %s: %d, clock arrival mean %.1f, %.1f to %.1f, largest deviation %.1f" \
+        $clock $corner $count $mean $low $high $deviation]
+      foreach pin $pins {
+        set arrival [get_property $pin $property]
+        if {abs($arrival - $mean) > $limit} {
+          puts [format "  %s %.1f" [get_full_name $pin] $arrival]
+        }
       }
     }
   }

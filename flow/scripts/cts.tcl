@@ -16,3 +16,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 960 "[llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# clock gates in SLVT, since their enables come through long paths from registers clocked up to 190 ps after
+# the gate, and the SLVT gate needs about 22 ps less enable setup at the slow corner than the RVT one
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG*_ASAP7_75t_R $master]} continue
+  $inst swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_SL} $master]]
+  incr count
+}
+utl::info FLW 964 "$count clock gates swapped to SLVT"

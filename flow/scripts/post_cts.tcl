@@ -96,6 +96,9 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
 utl::info FLW 963 "$count register clock pins on leaf buffers of their own"
 estimate_parasitics -placement
 
+# hold is repaired here with 15 ps of margin on placement parasitics, and again after global route with the
+# smaller margin of the configuration, so that global route adds few buffers on paths that are short of setup
+set ::env(HOLD_SLACK_MARGIN) 15
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 30
 

@@ -89,16 +89,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set stripe_lengths [lreplace $lengths end end [expr {[lindex $lengths end] - [llength $ring_flops]}]]
 
+# flops of one clock net kept together along the serpentine, in the order of their mean position
+# Neighbours on a chain then share a clock gate, and often a leaf buffer, so that the QN to SI paths see
+# little skew at the fast corner and need few hold buffers.
+proc by_clock_net {order} {
+  set members [dict create]
+  set position 0
+  foreach inst $order {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] [list $inst $position]
+    incr position
+  }
+  set groups {}
+  dict for {net entries} $members {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / double([llength $entries])}]
+    lappend groups [list $mean $entries]
+  }
+  set result {}
+  foreach group [lsort -real -index 0 $groups] {
+    foreach entry [lindex $group 1] { lappend result [lindex $entry 0] }
+  }
+  return $result
+}
+
 # stripes of main flops from west to east, one a chain
 set by_x [lsort -integer -index 1 [lmap inst $main_flops { list $inst {*}[centre $inst] }]]
 set chains {}
 set start 0
 foreach length $stripe_lengths {
   set stripe [lmap entry [lrange $by_x $start [expr {$start + $length - 1}]] { lindex $entry 0 }]
-  lappend chains [keep_synchronisers [serpentine $stripe 6]]
+  lappend chains [keep_synchronisers [by_clock_net [serpentine $stripe 6]]]
   incr start $length
 }
-set ring_order [keep_synchronisers [serpentine $ring_flops 2]]
+set ring_order [keep_synchronisers [by_clock_net [serpentine $ring_flops 2]]]
 
 # drop the ties that hold scan_out low in the RTL
 foreach bterm [$block getBTerms] {
