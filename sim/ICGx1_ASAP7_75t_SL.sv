@@ -6,7 +6,7 @@ module ICGx1_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  ICGx1_ASAP7_75t_R cell (
+  ICGx1_ASAP7_75t_R gate (
     .CLK  (CLK),
     .ENA  (ENA),
     .SE   (SE),
