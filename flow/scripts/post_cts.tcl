@@ -96,6 +96,53 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
 utl::info FLW 963 "$count register clock pins on leaf buffers of their own"
 estimate_parasitics -placement
 
+# mean arrival at the register clock pins of each net
+set sink_arrivals [dict create]
+foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+  dict lappend sink_arrivals [sta::sta_to_db_net [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+}
+set leaf_arrival [dict create]
+dict for {net arrivals} $sink_arrivals {
+  dict set leaf_arrival $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# a port register far from the mean arrival moves to a nearby leaf of the same clock gate that is clocked
+# nearer the mean, since the chain tails on scan_out land on any leaf and one reached 61 ps at the slow corner
+source $::env(WFE_SCRIPTS)/clock_report.tcl
+set port_pins [port_registers [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid s_axis_tready m_axis_* scan_out[*]}]]
+set port_mean [lindex [arrival_spread $port_pins arrival_max_rise] 1]
+set reach [expr {30 * $dbu}]
+set count 0
+foreach pin $port_pins {
+  set offset [expr {abs([get_property $pin arrival_max_rise] - $port_mean)}]
+  if {$offset <= 30} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} continue
+  set root [[buffer_root [$iterm getNet]] getName]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y leaf_root
+    if {$leaf_root ne $root || ![dict exists $leaf_arrival $net]} continue
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+    set leaf_offset [expr {abs([dict get $leaf_arrival $net] - $port_mean)}]
+    if {$leaf_offset < $offset - 10} {
+      set best $net
+      set offset $leaf_offset
+    }
+  }
+  if {$best eq ""} continue
+  $iterm disconnect
+  $iterm connect $best
+  incr count
+}
+utl::info FLW 965 "$count port registers moved to leaves nearer the mean arrival"
+
+# port budgets against the final leaves
+source $::env(WFE_SDC)
+estimate_parasitics -placement
+
 # hold is repaired here with 15 ps of margin on placement parasitics, and again after global route with the
 # smaller margin of the configuration, so that global route adds few buffers on paths that are short of setup
 set ::env(HOLD_SLACK_MARGIN) 15
