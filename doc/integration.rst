@@ -185,6 +185,10 @@ or 10 fF on ``m_axis_*``.
      - in
      - none
 
+``s_axis_tready`` and ``m_axis_tvalid`` are gated with the output of the main reset synchroniser, so a falling
+``rst_n`` reaches both without a clock edge. The block's SDC bounds that path like the other reset paths, by one main
+period with the output delay of the port counted in it.
+
 Scan
 ====
 

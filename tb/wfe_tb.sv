@@ -1880,11 +1880,34 @@ module wfe_tb;
   wfe_tb_outputs outs();
   wfe_bench bench;
 
+  // the reset and test pins reach the engine through copies made by a process, because Verilator evaluates
+  // netlist logic fed only by pins that the class writes through the interface once, at time 0
+  logic rst_n_pin;
+  always begin
+    #0 rst_n_pin = pins.rst_n;
+    @(pins.rst_n);
+  end
+  logic ring_rst_n_pin;
+  always begin
+    #0 ring_rst_n_pin = pins.ring_rst_n;
+    @(pins.ring_rst_n);
+  end
+  logic scan_en_pin;
+  always begin
+    #0 scan_en_pin = pins.scan_en;
+    @(pins.scan_en);
+  end
+  logic test_mode_pin;
+  always begin
+    #0 test_mode_pin = pins.test_mode;
+    @(pins.test_mode);
+  end
+
   wfe dut (
     .clk(pins.clk),
-    .rst_n(pins.rst_n),
+    .rst_n(rst_n_pin),
     .ring_clk(pins.ring_clk),
-    .ring_rst_n(pins.ring_rst_n),
+    .ring_rst_n(ring_rst_n_pin),
     .s_axis_tdata(pins.s_axis_tdata),
     .s_axis_tuser(pins.s_axis_tuser),
     .s_axis_tlast(pins.s_axis_tlast),
@@ -1900,8 +1923,8 @@ module wfe_tb;
     .ring_out_valid(outs.ring_out_valid),
     .ring_out_data(outs.ring_out_data),
     .ring_node_id(pins.ring_node_id),
-    .scan_en(pins.scan_en),
-    .test_mode(pins.test_mode),
+    .scan_en(scan_en_pin),
+    .test_mode(test_mode_pin),
     .scan_in(pins.scan_in),
     .scan_out(outs.scan_out)
   );
