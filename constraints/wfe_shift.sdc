@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # shift mode holds every scan flop on its scan input and takes both resets straight from the pins
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets inactive while the chains shift, so no reset path is timed at the shift rate
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 source constraints/wfe_environment.sdc
 

@@ -207,7 +207,7 @@ Scan
    * - ``shift``
      - 1
      - 1
-     - chains shift at 10 ns, reset synchronisers bypassed
+     - chains shift at 10 ns, reset synchronisers bypassed, both reset pins held high
 
 The block has 8 scan chains, chain k from ``scan_in[k]`` to ``scan_out[k]``, of equal length within one flop. The
 first synthesis has 9,203 scan flops, so a chain holds 1,150 or 1,151. The chains are stitched in placement order

@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-congestion cts route final views layout-picture flow-ci flow-clean
+.PHONY: synth floorplan place place-congestion cts route final eco views layout-picture flow-ci flow-clean
 
 synth:
 	$(ORFS) synth
@@ -36,6 +36,18 @@ route:
 
 final:
 	$(ORFS) finish
+
+# post-route ECO: the routed database repaired on its extracted parasitics, in a flow variant of its own
+# (on trial: make signoff and the views still take the base variant)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/wfe/eco
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_routed.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # hand-off views, one corner a session, so that neither model takes the other's delays
 # The models are written from the SDC without set_driving_cell, which would count a port driver into every arc.

@@ -62,3 +62,24 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - not run
      - not run
      - 47.9% of the core, 16.6% SLVT
+   * - r06_tree_and_route_margins
+     - d53ea15 (RTL), 6e5ec3a (flow)
+     - global route, for the tree and margin changes
+     - -44.8 with 5 ps hold margin, -107.3 with 15 ps
+     - -74.6, -1,063.4
+     - 3 and 5 misses
+     - 0
+     - not run
+     - 6,008 hold buffers at the tree
+   * - r07_full_pass
+     - 590bd28 (RTL), 8213782 (flow)
+     - GDS and the full sign-off in both modes
+     - -78.5 (global route -3.1)
+     - -842.2
+     - -6.8, 28 endpoints
+     - 0
+     - 0 router markers, no DRC marker outside the stock rules
+     - 17,314 um2, 52.0% of the core, 70,346 cells
+
+``runs/signoff.csv`` holds the main figures of the last full sign-off run. It is written by ``signoff run
+signoff/wfe.toml --record`` and read by the command's ``record`` check.

@@ -39,12 +39,6 @@ modes = ["func"]
 reason = "ring_rst_n is asynchronous and clears only the ring domain's two-stage reset synchroniser"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes each reset straight from its pin, and the tester holds both steady while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request"]
 reason = "the ring request enters the main domain through a two-flop synchroniser, four-phase handshake"
