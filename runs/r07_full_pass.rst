@@ -108,5 +108,15 @@ A first ECO on the routed database (``flow/scripts/eco.tcl``, ``make eco``) repa
 setup from -78.5 to +1.1 ps by 28 resized cells and one clone, hold to +2.0 ps with 70 buffers, 9 slew nets with 7
 buffers. It then routed only the 839 nets on changed or moved cells over the old wires, and that detailed route
 reported 1,088,319 markers at 30% of its first pass, both with and without the flow's routing-layer settings, so
-it was stopped. The script now routes every signal net again from a fresh global route. That run had not finished
-when this record was written, so the ECO has no result yet and the sign-off above is of the database before it.
+it was stopped.
+
+The second attempt destroyed every signal wire after the repair and routed the whole block again from a fresh
+global route, at 6 threads (detailed route 27,596, 4,561, 3,668 and at last 0 markers). It came out far worse::
+
+    [INFO FLW-0970] after the ECO: setup WNS -250.1 ps, TNS -45221.5 ps, hold WNS -13.4 ps
+     1   23.9  561.7  249.7  954.9 ^ wire23818/Y (HB1xp67_ASAP7_75t_R)
+
+The session had not applied the flow's list of cells not to use, so the slew repair put weak ``HB1xp67`` cells on
+long wires, one of them 250 ps on the aligner's barrel-shift select. The script now applies that list first. It has
+not been run again, so the ECO has no usable result yet, ``make signoff`` and the sign-off above stay on the database
+before it, and the incremental reroute's markers are not explained.

@@ -20,7 +20,9 @@ proc slacks {stage} {
 extract 6_routed
 slacks "routed"
 
-# repair on the extracted parasitics; fillers come out so that buffers find room
+# repair on the extracted parasitics, with the flow's list of cells not to use; fillers come out so that
+# buffers find room
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose

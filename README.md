@@ -53,8 +53,8 @@ markers, LVS and DRC, IR drop, clock skew and slew, and the project's own sign-o
 x-propagation, SLVT share, utilisation and clock figures, latency), each shown to fail on a bad input.
 
 Open: the setup misses at the clock-gating checks of the aligner and in the aligner's barrel shift, the hold misses
-at the bank read addresses, 30 slew misses, all left for a post-route ECO (`flow/scripts/eco.tcl` is being brought
-up); the RTL match, which fails because synthesis merges equal registers and names some of them differently from
+at the bank read addresses, 30 slew misses, all left for a post-route ECO (`make eco`, on trial: its first two runs
+did not give a usable database, see runs r07); the RTL match, which fails because synthesis merges equal registers and names some of them differently from
 the RTL; no margin on the 11-cycle latency. The zero-value omission revision is not built.
 
 ## Use
