@@ -99,3 +99,8 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_field_rate_pct"
 min = 95
+
+# outline at RTL freeze: 1.6:1 core sized for 48% starting utilisation, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 35000
