@@ -53,6 +53,9 @@ module wfe_aligner import wfe_pkg::*; (
   logic         plan_valid;
   logic [5:0]   plan_offset;
   logic [5:0]   plan_next;
+  // Each eighth of the barrel shifter takes its select from a copy of its own, so that no copy drives
+  // the whole 256-bit data path. Synthesis must keep the copies apart.
+  (* keep *) logic [7:0][4:0] shift_select;
   logic [9:0]   plan_window;
   logic [5:0]   plan_first_at;
   logic [5:0]   plan_first_end;
@@ -305,6 +308,7 @@ module wfe_aligner import wfe_pkg::*; (
       plan_valid <= 1'b1;
     end
     plan_offset <= position[5:0];
+    shift_select <= {8{position[4:0]}};
     plan_next <= position_next[5:0];
     plan_first_at <= first_at;
     plan_first_end <= first_end;
@@ -371,27 +375,42 @@ module wfe_aligner import wfe_pkg::*; (
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic         load_read;
     logic         load_open;
-    logic         entry_clk;
+    logic         entry_enable;
     logic [255:0] entry_data;
     logic         entry_full;
 
     assign load_read = capture_read & (arrive_index[1:0] == i);
     assign load_open = capture_open & (open_index[1:0] == i);
+    assign entry_enable = queue_shift | load_read | load_open | rst;
 
-    wfe_clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(queue_shift | load_read | load_open | rst),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
+    // One gate for each quarter of the entry keeps the tree below each gate short, so the late
+    // enable meets the gate's check.
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      logic        part_clk;
+      logic [63:0] part_data;
 
-    // the top entry takes any data when the queue moves, since its full flag clears
-    always_ff @(posedge entry_clk) begin
-      if (rst)
-        entry_full <= 1'b0;
-      else
-        entry_full <= load_read | (load_open ? open_complete : full_moved[i]);
-      entry_data <= load_read ? rd_data : load_open ? open_bytes : window_data[(i + 1) % 4];
+      wfe_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(entry_enable),
+        .test_enable(scan_en),
+        .gated_clk(part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        part_data <= load_read ? rd_data[64*part +: 64] : load_open ? open_bytes[64*part +: 64] : window_data[(i + 1) % 4][64*part +: 64];
+      end
+
+      assign entry_data[64*part +: 64] = part_data;
+
+      // the top entry takes any data when the queue moves, since its full flag clears
+      if (part == 0) begin : g_full
+        always_ff @(posedge part_clk) begin
+          if (rst)
+            entry_full <= 1'b0;
+          else
+            entry_full <= load_read | (load_open ? open_complete : full_moved[i]);
+        end
+      end
     end
 
     assign window_data[i] = entry_data;
@@ -479,11 +498,30 @@ module wfe_aligner import wfe_pkg::*; (
   assign window_pair = {window_high[247:0], window_low};
 
   // each step keeps only the bytes that the later steps can still reach
-  assign shift_16 = plan_offset[4] ? window_pair[503:128] : window_pair[375:0];
-  assign shift_8 = plan_offset[3] ? shift_16[375:64] : shift_16[311:0];
-  assign shift_4 = plan_offset[2] ? shift_8[311:32] : shift_8[279:0];
-  assign shift_2 = plan_offset[1] ? shift_4[279:16] : shift_4[263:0];
-  assign shifted = plan_offset[0] ? shift_2[263:8] : shift_2[255:0];
+  always_comb begin
+    for (int i = 0; i < 376; i++)
+      shift_16[i] = shift_select[i * 8 / 376][4] ? window_pair[i + 128] : window_pair[i];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 312; i++)
+      shift_8[i] = shift_select[i * 8 / 312][3] ? shift_16[i + 64] : shift_16[i];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 280; i++)
+      shift_4[i] = shift_select[i * 8 / 280][2] ? shift_8[i + 32] : shift_8[i];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 264; i++)
+      shift_2[i] = shift_select[i * 8 / 264][1] ? shift_4[i + 16] : shift_4[i];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 256; i++)
+      shifted[i] = shift_select[i / 32][0] ? shift_2[i + 8] : shift_2[i];
+  end
 
   // byte regions of the beat as masks over its 32 bytes
   logic [5:0]   beat_len;

@@ -11,7 +11,8 @@ module wfe_ingest import wfe_pkg::*; (
   input  logic [5:0]             rows,
   input  logic [3:0]             columns,
   output logic                   bank_wen,
-  output logic [BANKS-1:0][6:0]  bank_waddr,
+  // every bank has an address register of its own
+  (* keep *) output logic [BANKS-1:0][6:0] bank_waddr,
   output logic [BANKS-1:0][63:0] bank_wdata,
   output logic [1:0]             slot_filled,
   input  logic [1:0]             slot_release,
@@ -56,7 +57,8 @@ module wfe_ingest import wfe_pkg::*; (
   logic         write_load;
   logic         write_gated_clk;
   logic         write_end;
-  logic         write_slot;
+  // the fill flags take their own copy of the slot, apart from the bank addresses
+  (* keep *) logic write_slot;
 
   assign accept = s_axis_tvalid & s_axis_tready;
   assign slot_match = s_axis_tuser[6] == expected_slot;

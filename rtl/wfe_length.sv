@@ -180,11 +180,13 @@ module wfe_length
 
   // descriptor queue
   // The oldest entry is held in its own register, which drives the port, and the others wait
-  // in a ring of DEPTH - 1 slots.
+  // in a ring of DEPTH - 1 slots. An entry holds the top bit of each length more than once (in
+  // prefix and prefix_len, in header and header_len). The entries carry (* keep *) so that
+  // synthesis leaves those copies apart and the netlist has every register of the RTL.
   localparam int RING = DEPTH - 1;
 
   wfe_desc_t       slots [RING];
-  wfe_desc_t       head;
+  (* keep *) wfe_desc_t head;
   wfe_desc_t       ring_out;
   logic [3:0]      write_ptr;
   logic [RING-1:0] read_select;
@@ -204,7 +206,7 @@ module wfe_length
 
   for (genvar k = 0; k < RING; k++) begin : g_slot
     logic      slot_clk;
-    wfe_desc_t slot;
+    (* keep *) wfe_desc_t slot;
 
     wfe_clock_gate slot_gate (
       .clk(clk),
