@@ -1,8 +1,8 @@
 # the project's own sign-off scripts and their bad cases
 
 CHECKS = $(BUILD)/checks
-CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+CHECK_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/wfe/base/scan_chains.txt
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 4
 

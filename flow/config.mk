@@ -32,10 +32,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# descriptor table to flops before flattening, and registers duplicated on purpose kept apart
+export SYNTH_CANONICALIZE_TCL = $(WFE_SCRIPTS)/synth_keep.tcl
 
 # floorplan
-export WFE_UTILIZATION = 0.48
-export WFE_ASPECT = 1.6
+# outline fixed at RTL freeze: 4,273 sites by 534 rows, sized at 48% from the frozen netlist with scan flops,
+# with eight rows of margin on every side (die 235.062 x 148.500 um)
+export WFE_CORE_WIDTH = 230.742
+export WFE_CORE_HEIGHT = 144.180
+export WFE_CORE_MARGIN = 2.160
 export PRE_FLOORPLAN_TCL = $(WFE_SCRIPTS)/core_size.tcl
 export FOOTPRINT_TCL = $(WFE_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(WFE_SCRIPTS)/scan_swap.tcl
@@ -64,13 +69,22 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WFE_SCRIPTS)/post_cts.tcl
 
 # timing repair
-export SETUP_SLACK_MARGIN = 0
+# the worst paths of r07 lost 37 ps on average from global route to extraction, and the post-route repair
+# takes what the margin leaves
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 5
+# r07 came out of detailed route with 30 pins up to 6% over the slew limit, so repair keeps 15% clear of it
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
+
+# post-route ECO on the extracted parasitics
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN = 3
 
 # final report: the extracted parasitics at each corner
 export POST_FINAL_REPORT_TCL = $(WFE_SCRIPTS)/final_report.tcl

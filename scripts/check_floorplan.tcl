@@ -17,7 +17,7 @@ foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*export\s+([A-Z_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
 }
 close $file
-foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 WFE_UTILIZATION 0.48 WFE_ASPECT 1.6} {
+foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 WFE_CORE_WIDTH 230.742 WFE_CORE_HEIGHT 144.180 WFE_CORE_MARGIN 2.160} {
   if {![dict exists $settings $name]} {
     fail "$name is not set in $::env(FLOW_SETTINGS)"
   } elseif {[dict get $settings $name] ne $expected} {
@@ -41,6 +41,8 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.6) > 0.02} { fail [format "core aspect %.3f, expected 1.6" $aspect] } else { pass [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect] }
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+if {$die_area > 35000} { fail [format "die %.0f um2, over the 35,000 um2 of the frozen outline" $die_area] } else { pass [format "die %.0f um2" $die_area] }
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -52,11 +54,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# The outline is fixed since RTL freeze, where the frozen netlist started at 48%, so netlist growth shows here.
+# r07 routed clean at 52.0% once placed, and more than three points above that asks for a new look at the outline.
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$utilisation < 47.0 || $utilisation > 52.0} {
-  fail [format "utilisation %.1f%%, expected 48%% at the floorplan and at most 52%% once placed" $utilisation]
+if {$utilisation < 47.0 || $utilisation > 55.0} {
+  fail [format "utilisation %.1f%%, expected 47%% to 55%% in the frozen outline" $utilisation]
 } else {
-  pass [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2)" $utilisation $cell_area $macro_area]
+  pass [format "utilisation %.1f%% in the frozen outline (cells %.0f um2, macros %.0f um2)" $utilisation $cell_area $macro_area]
 }
 
 # macros

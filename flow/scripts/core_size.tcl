@@ -18,19 +18,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline at the starting utilisation, snapped to sites and rows
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $::env(WFE_UTILIZATION)}]
-set width [expr {$site_width * round(sqrt($core_area * $::env(WFE_ASPECT)) / $site_width)}]
-set height [expr {$row_height * round($width / $::env(WFE_ASPECT) / $row_height)}]
-set margin [expr {8 * $row_height}]
+# The outline was fixed at RTL freeze from the frozen netlist at 48%, so a larger netlist raises the
+# utilisation and never the outline.
+set width $::env(WFE_CORE_WIDTH)
+set height $::env(WFE_CORE_HEIGHT)
+set margin $::env(WFE_CORE_MARGIN)
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
-utl::info FLW 900 [format "cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $width $height]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+utl::info FLW 900 [format "cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um, utilisation %.1f%%" \
+  $cell_area $macro_area $width $height $utilisation]

@@ -2,51 +2,82 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_routed.odb 6_routed.sdc
 set block [ord::get_db_block]
 
-# parasitics of the routed wires at both corners
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+# parasitics of the routed wires at both corners, from the final report's extraction
+# Extraction inside this session rewrites the wires' encoding, and the detailed route that followed it in r07
+# saw every old wire as a conflict (about a million markers in its first pass).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
 }
 
 proc slacks {stage} {
-  utl::info FLW 970 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  utl::info FLW 970 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew misses" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 }
 
-extract 6_routed
 slacks "routed"
 
-# repair on the extracted parasitics, with the flow's list of cells not to use; fillers come out so that
-# buffers find room
+# cells as routed, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair on the extracted parasitics inside an incremental global route, so that untouched nets keep their guides
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 2 -verbose
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells may move in legalisation. Every other cell is locked, since a neighbour moved
+# under its routed wires breaks them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# every signal net is routed again from a fresh global route, since a detailed route over the old wires in a
-# new session reported about a million markers in its first pass
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# nets on a new, resized or moved cell lose their wires and are routed again
+set changed {}
+set cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
 }
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+set rerouted 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 971 "$cells cells new, resized or moved, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract 6_eco
-slacks "after the ECO"
-
+# the final report extracts the repaired layout in a session of its own
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
