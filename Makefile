@@ -56,10 +56,10 @@ early: flow-ci
 floorplan-check: flow-ci
 	scripts/check_floorplan.sh $(PLACED_ODB)
 
-# every result from a clean checkout: the layout to GDS and its views, the sign-off command, the own scripts
-# the own scripts run even when the command fails, and either failure fails the target
+# every result from a clean checkout: the layout to GDS through the post-route ECO and its views, the sign-off
+# command, the own scripts; the own scripts run even when the command fails, and either failure fails the target
 signoff:
-	$(MAKE) final views
+	$(MAKE) eco views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/wfe || status=1; \
 	$(MAKE) -k signoff-scripts selftest latency || status=1; \
@@ -69,4 +69,6 @@ clean:
 	rm -rf $(BUILD)/*
 
 include flow/flow.mk
+include flow/views.mk
 include signoff.mk
+include eco/eco.mk

@@ -155,3 +155,72 @@ reading of the fixed plan.
        bound of one main period can meet.
      - every bench run judges both signals at each ``clk`` edge while ``rst_n`` is low (``test=resets`` and
        ``test=mixed`` failed on the ungated RTL)
+
+Zero-value omission
+===================
+
+The late change was worked through in the same way, from the requirements and *Row encoder specification*, section
+Late change: zero-value omission, before its RTL patch was written. Each row gives the case, its severity, the fix
+now in the specification or the patch, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - Z1
+     - R = 2, C = 4, group over columns 2 and 3, rows (5, 0, 0, 0) and (0, 0, 0, 0). The first record's empty group
+       header lies at its stop, where no data byte is ever written, and the plan let only a prefix leave without
+       data, so the header, the next record and TLAST would wait for the next batch's data.
+     - serious
+     - The specification now states that an item leaves once every data byte ahead of its position is written, so a
+       beat may hold only a group header. The base aligner already does this, and no RTL change is needed.
+     - ``test=omission``: the case as the last traffic and before an all-zero batch, drained within 60 cycles with
+       STATUS.idle read back as 1, bytes 04 08 05 4A 00 02 4A 00; model self-test
+   * - Z2
+     - A valid lane of length 0, start equal to stop and a group position at a record's stop never occur on the
+       base revision, so the frozen packer, length tracker and aligner meet them first in the ECO.
+     - serious
+     - Netlist freeze had passed, so the check runs now: the ECO patch exists and the revision's bench runs on the
+       patched copy of the sources. It found no fault in the frozen units.
+     - ``signoff run signoff/wfe_zvo.toml --only lock,design,bench,coverage,mutants``
+   * - Z3
+     - Nothing in the base reads ``is_zero``, so synthesis removes it, its L1 flag and the zero test, and the frozen
+       netlist has no zero flag for L2 to use.
+     - serious
+     - L2 tests all 64 bits of the L1 value register, which holds the value after zigzag and is zero only for a zero
+       value, so no flop is added. The base RTL is frozen and keeps its unread flag, which costs no cell.
+     - ``test=omission`` with 0 of every encoding omitted and 128, -1, -2\ :sup:`63`, fixed64 2\ :sup:`63` and 1
+       kept; ``make zvo-unit-lane``; ``make zvo-cells``
+   * - Z4
+     - A copy of the bit sampled per slot at ingest is overwritten by the next batch before the old batch reaches L2
+       (R = 1, C = 1, back-to-back batches), and a sampled copy costs more flops.
+     - serious
+     - The bit acts directly in L2. A CTRL write that changes bit 1 while CTRL.enable is 1 or STATUS.idle is 0 is
+       refused with status 2 and CTRL unchanged, so every batch sees one value.
+     - ``test=omission``: writes in mid-batch, while enabled and while idle, read back, and the reset value;
+       model self-test
+   * - Z5
+     - Gating the lane's valid bit would also clear ``row_last`` and ``batch_last``, merging two records or losing
+       TLAST.
+     - minor
+     - The specification states that an omitted lane stays valid with all its flags, and only its length, prefix-sum
+       share and byte enables are zero.
+     - ``test=omission``: rows (7, 0, 0, 0) and (1, 1, 1, 1), and a batch whose last field is zero;
+       ``make zvo-unit-lane``
+   * - Z6
+     - On a gated leaf whose enable lacks the CTRL write, a write of 0x0002 is lost.
+     - minor
+     - Like CTRL.enable, the flop is clocked by the ungated ``clk`` and has a synchronous reset, and the physical
+       ECO connects it to the leaf of CTRL.enable.
+     - ``test=omission``: 0x0002 written alone and read back; the equivalence check of the ECO netlist
+   * - Z7
+     - Chains equal within one flop leave only some chains free for the new flop.
+     - minor
+     - The base layout has five chains of 1,150 flops (0, 1, 3, 4 and 6) and three of 1,151 (runs r07). The
+       specification now requires the flop to join one of the five.
+     - the scan shift simulation through every chain of the ECO netlist

@@ -3,8 +3,8 @@ Row encoder integration
 =======================
 
 The row encoder ``wfe`` is delivered to the chip top as one hardened block with its own clock trees, power grid and
-scan chains. Its outline is 235.22 × 148.77 um, a core of 230.90 × 144.45 um with 2.16 um on every side, and it
-holds 12 macros (eight ``fakeregfile_128x64`` and four ``fakeram_256x128``). Signals inside the block route on M2 to
+scan chains. Its outline is 235.06 × 148.50 um, a core of 230.74 × 144.18 um with 2.16 um on every side (run r07), and
+it holds 12 macros (eight ``fakeregfile_128x64`` and four ``fakeram_256x128``). Signals inside the block route on M2 to
 M7, so the top routes over it on M8 and M9 only. The block is placed in R0, with its west edge facing the column
 scan engine, which drives the input stream, and its east edge facing the network fabric, which takes the output
 stream. The function, ports and registers are given in *Row encoder specification* and *Row encoder interface*.
@@ -32,8 +32,41 @@ Clocks
 Each clock pin is the root of one tree inside the block, and the block needs no other clock, no divided clock and
 no phase relation between the two clocks in ``func``. Every input, the clocks included, is taken as driven by
 ``BUFx2_ASAP7_75t_R``. The port budgets count from the mean clock arrival at the block's registers, not from the
-clock pin. The Liberty views carry the block's insertion delay in their arcs, so a top timed with them balances
-its own stream and ring registers against that arrival.
+clock pin.
+
+The insertion delay below is measured from an ideal edge at the clock pin, without a pin driver and without
+derates, in the sessions that write the timing models from the r07 database. It is the delay that the models
+carry in their arcs. The latest clock pin of ``clk`` at every corner is the read clock of a column bank macro,
+which has its own buffer string.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk``, mean at the registers (ps)
+     - ``clk``, earliest to latest pin (ps)
+     - ``ring_clk``, mean (ps)
+     - ``ring_clk``, earliest to latest pin (ps)
+   * - SS
+     - 278.9
+     - 212.3 to 360.2
+     - 100.5
+     - 84.7 to 107.4
+   * - TT
+     - 213.3
+     - 162.8 to 286.4
+     - 76.7
+     - 64.6 to 81.8
+   * - FF
+     - 176.0
+     - 134.4 to 245.7
+     - 63.0
+     - 53.3 to 67.0
+
+The top balances its own stream and ring registers against the mean arrival of the corner that it times. With
+the driver and the 5% derate of the block's SDC, the flow's final report of r07 read 249.9 to 438.0 ps for
+``clk`` at SS.
 
 Resets
 ======
@@ -123,9 +156,29 @@ The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are vertic
 full height of the core, a ``VDD`` and ``VSS`` pair every 10.8 um, 22 of each. The chip's grid lands on these
 straps. Its M8 straps cross the block and connect to every M7 strap with V7 vias.
 
-The block's limit for static IR drop is 3% per rail, 18.9 mV at 0.63 V, counted from its M7 pins with each
-``fakeregfile_128x64`` taken at 1.5 mW and each ``fakeram_256x128`` at 3.0 mW (estimates). The drop in the chip's
-grid down to those pins comes on top of it and must be budgeted at the top.
+The drops of the levels add, so the chip's IR-drop budget is shared between the chip's grid and the block. The
+block's share is 3% per rail, 21 mV at 0.70 V (TT, the corner of the power analysis), counted from its M7 pins.
+The chip's grid must deliver the supply to those pins within the rest of the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Limit
+     - Measured (r07)
+     - Drop (r07)
+   * - ``VDD``
+     - 3%
+     - 1.60%
+     - 11.2 mV
+   * - ``VSS``
+     - 3%
+     - 1.27%
+     - 8.9 mV
+
+Both figures are estimates, because the macros' power is estimated: each ``fakeregfile_128x64`` is taken at
+1.5 mW and each ``fakeram_256x128`` at 3.0 mW. The block was fed over all its M7 straps in that analysis.
 
 Timing at the ports
 ===================
@@ -189,6 +242,86 @@ or 10 fF on ``m_axis_*``.
 ``rst_n`` reaches both without a clock edge. The block's SDC bounds that path like the other reset paths, by one main
 period with the output delay of the port counted in it.
 
+The worst port slack of the r07 sign-off in ``func``, with the budgets above, 5% derates and extracted
+parasitics, is given below. The one miss, hold at ``scan_in[0]``, is one of the 28 hold misses of r07 that are
+still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - input stream (``s_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``)
+     - 14.4 (``s_axis_tuser[6]``)
+     - 18.0
+   * - ``s_axis_tready``
+     - 196.3
+     - 124.1
+   * - output stream (``m_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid``)
+     - 188.0 (``m_axis_tvalid``)
+     - 31.6
+   * - ``m_axis_tready``
+     - 54.2
+     - 28.9
+   * - ring inputs
+     - 5,423
+     - 10.3
+   * - ring outputs
+     - 5,826
+     - 36.1
+   * - ``scan_in``
+     - 290.0
+     - -4.2 (``scan_in[0]``)
+   * - ``scan_out``
+     - 319.1
+     - 36.5
+
+The timing models give the same ports as seen from the clock pin. The table gives the largest setup and hold
+constraint of each group and the range of clock-to-output delays, at 10 fF on ``m_axis_*`` and 4 fF elsewhere.
+Negative figures mean that the data may change after the clock edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc (ps)
+     - SS
+     - TT
+     - FF
+   * - input stream, setup
+     - 167.1
+     - 89.0
+     - 60.4
+   * - input stream, hold
+     - 190.4
+     - 146.0
+     - 121.0
+   * - ``m_axis_tready``, setup / hold
+     - 39.2 / 164.3
+     - 18.6 / 135.2
+     - 12.1 / 118.9
+   * - ring inputs, setup / hold
+     - 378.4 / 37.4
+     - 245.2 / 32.2
+     - 184.8 / 28.7
+   * - ``clk`` to output stream
+     - 385.3 to 519.9
+     - 280.9 to 387.3
+     - 221.4 to 313.0
+   * - ``clk`` to ``s_axis_tready``
+     - 603.4
+     - 441.5
+     - 353.5
+   * - ``ring_clk`` to ring outputs
+     - 198.2 to 240.1
+     - 142.5 to 172.2
+     - 111.0 to 132.8
+
+The slowest output of the stream is ``m_axis_tvalid``, which passes the reset gate. ``m_axis_tdata`` alone takes
+385.3 to 477.5 ps from ``clk`` at SS and 221.4 to 259.9 ps at FF.
+
 Scan
 ====
 
@@ -217,44 +350,6 @@ domain's flops, clocked by ``ring_clk``, and continues through a lockup latch in
 enable of every clock gate, so every gated flop shifts. The reset synchroniser flops are not scanned, and the
 macros have no BIST.
 
-Views
-=====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 60 24
-
-   * - View
-     - Content
-     - Corners
-   * - GDS
-     - layout of the block
-     -
-   * - LEF
-     - abstract with the outline, the pins and obstructions over every layer that the block uses
-     -
-   * - Liberty
-     - timing model of the block at its ports, with the block's clock insertion delay in its arcs
-     - slow (SS, 0.63 V, 100 C) and fast (FF), one file each
-   * - netlist
-     - Verilog of the routed block, scan chains included
-     -
-   * - SPEF
-     - parasitics of the routed block
-     - one file, because the kit has one set of extraction rules
-   * - SDC
-     - the constraints that the block was built with
-     -
-
-``make views`` builds every view of the base revision from the routed database, and runs the flow first when the
-database is missing. The Liberty views are written from the routed layout and its parasitics, one corner at a
-time, and from the constraints without the input driving cell, so that no port driver is counted into the arcs.
-
-The macros come with typical views only. Every timing, power and IR figure of the block that involves them is
-therefore an estimate, and the macros are derated by 10% in the block's own timing. The kit has no layout for
-them, so the GDS holds ``fakeregfile_128x64`` and ``fakeram_256x128`` as empty cells, and the chip's stream-out
-must accept them in the same way.
-
 Revisions
 =========
 
@@ -267,10 +362,98 @@ Revisions
    * - ``wfe``
      - Base revision. Every field is sent. CTRL bit 1 reads 0 and ignores writes.
    * - ``wfe_zvo``
-     - Zero-value omission, one functional ECO on the frozen database of ``wfe``. CTRL bit 1 set to 1 omits every
-       field whose value is zero, and with the bit at 0 the revision behaves as the base. Not yet built.
+     - Zero-value omission, one functional ECO on the frozen database of ``wfe``. With CTRL bit 1 at 1, a field whose
+       value is zero sends neither tag nor value. A CTRL write that changes bit 1 is refused while the engine is
+       enabled or busy, and with the bit at 0 the revision otherwise behaves as the base.
 
 The ECO adds or moves at most 250 cells, and placement, the clock tree, the outline, the pins and the power grid
-stay as in ``wfe``. Both revisions therefore share one LEF abstract and fit one place in the chip's floorplan, while
-the GDS, netlist, SPEF and Liberty views are built for each. Both revisions are delivered because the customer's
-host library has not yet approved the mode. Neither revision has passed sign-off yet.
+stay as in ``wfe``. Both revisions therefore fit one place in the chip's floorplan and have the same cell name,
+``wfe``. The chip reads the views of one revision, chosen by whether the host library uses zero-value omission. The
+customer's host library has not yet approved the mode, so both revisions are delivered. Software can tell them apart
+while CTRL.enable is 0 and STATUS.idle is 1: CTRL written 0x0002 reads back 0x0002 on ``wfe_zvo`` and 0x0000 on
+``wfe``.
+
+Neither revision has passed sign-off yet. The views of ``wfe`` are built from the r07 database. Those of
+``wfe_zvo`` wait for its ECO database.
+
+Views
+=====
+
+``make views`` builds the views of each revision from its routed database, ``build/views/wfe`` from the base flow
+and ``build/views/wfe_zvo`` from the ECO of ``wfe_zvo``, and runs the flow or the ECO first when that database is
+missing. ``WFE_BASE_VARIANT`` names the flow variant whose database is the base revision (``base`` unless set).
+Each folder holds the files below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - File
+     - Content
+     - Committed
+   * - ``wfe.gds``
+     - layout of the block, with the macros as empty cells
+     - no
+   * - ``wfe.lef``
+     - abstract: the outline, the signal pins, the ``VDD`` and ``VSS`` straps on M7 as supply pins, and
+       obstructions over the whole block on M1 to M7
+     - ``views/REVISION/``
+   * - ``wfe_SS.lib``, ``wfe_TT.lib``, ``wfe_FF.lib``
+     - timing model of the block at its ports, one corner each, with the insertion delay in its arcs
+     - ``views/REVISION/``
+   * - ``wfe.v``
+     - netlist of the routed block, scan chains included, without physical-only cells
+     - no
+   * - ``wfe_SS.spef``, ``wfe_TT.spef``, ``wfe_FF.spef``
+     - parasitics of the routed block. The kit has one set of extraction rules, so the three are one extraction.
+     - no
+   * - ``wfe.sdc``
+     - the ``func`` constraints as sign-off reads them, written out with every port budget tied to its reference
+       register
+     - no
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Corner
+     - Conditions
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - setup
+   * - TT
+     - 0.70 V, 25 C
+     - clock-pin slew, power and IR drop
+   * - FF
+     - 0.77 V, 0 C
+     - hold
+
+Each model is written in an OpenROAD session that loads only its own corner, because with several corners loaded
+the fast model took the slow clock-to-output. The models are written from ``wfe.sdc`` without its port drivers and
+loads, so that neither the clock driver nor the output load is counted into the arcs, and the top adds its own. The
+library is named after the revision and corner (``wfe_SS``, ``wfe_zvo_SS``), and the cell is ``wfe`` in every file.
+
+The abstracts and models are committed under ``views/wfe`` and ``views/wfe_zvo``, each beginning with a comment
+that names its generator. ``make views-update`` copies the built ones there, and sign-off compares the committed
+copies with a fresh build (Liberty figures within 1% or 0.5 ps). The views of ``wfe`` built twice from the r07
+database were the same to the byte.
+
+What the views leave out
+------------------------
+
+* The macros come with typical views only. Every timing, power and IR figure of the block that involves them is
+  an estimate, and the macros are derated by 10% in the block's own timing. The GDS holds ``fakeregfile_128x64``
+  and ``fakeram_256x128`` as empty cells, and the chip's stream-out must accept them in the same way.
+* The models carry no derate. The top derates their arcs as it derates its own cells.
+* Each clock-to-output arc holds the latest path only, and the setup and hold constraints are single values that
+  do not depend on slew. The models were written with an ideal edge at the clock pin.
+* The models are of ``func``. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs, so shift timing
+  at the top uses the shift constraints and the netlist with its SPEF.
+* The reset pins have a setup arc from the one-period bound of the SDC and no hold arc. No arc leads from
+  ``rst_n`` to ``s_axis_tready`` or ``m_axis_tvalid``, whose reset path is bounded inside the block.
+* The models hold no power data. The SPEF holds coupling capacitance, but no crosstalk delay or noise analysis
+  was made on the block.
+* The LEF abstract has no antenna data.

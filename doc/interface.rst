@@ -199,6 +199,10 @@ Every beat follows these rules.
 * ``m_axis_tlast`` is set on the beat whose last byte ends the batch's last record, and that beat holds nothing of
   the next batch.
 
+In ``wfe_zvo`` with CTRL bit 1 set, a record may be the single byte 0x00 and a group may be its tag and 0x00.
+Such a record is a record start like any other, so it shares a beat with no other record start, and when it is the
+batch's last record its beat carries ``m_axis_tlast``.
+
 Partial beats may occur anywhere, and where the byte stream is cut into beats is otherwise free. A testbench should
 therefore compare the byte stream of each batch and check only these rules for each beat.
 
@@ -286,8 +290,9 @@ Every register is 16 bits wide and lives in the main domain. Unassigned bits rea
    * -
      -
      - [1]
-     - unassigned in the base revision. Zero-value omission enable in the late revision
-     - RO in the base, RW in the late revision
+     - zero-value omission (``omit_zero``) in ``wfe_zvo``. Unassigned in ``wfe``, where it reads 0 and ignores
+       writes
+     - RW in ``wfe_zvo``
      - 0
    * - 0x01
      - BATCH
@@ -356,6 +361,9 @@ Every register is 16 bits wide and lives in the main domain. Unassigned bits rea
      - RW
      - 0
 
+CTRL bit 1 exists in the revision ``wfe_zvo`` only. While it is 1, every field whose value is zero is omitted, as
+given in *Row encoder specification*, section Late change: zero-value omission.
+
 STATUS.idle is 1 when no batch is open at the input, no slot holds an unread or partly read batch, and every
 pipeline stage, the record buffer, the descriptor queue and the output slice are empty. The batch count increments
 on every accepted output beat with TLAST. Field number 0 is not refused and is encoded as written.
@@ -366,8 +374,10 @@ on every accepted output beat with TLAST. Field number 0 is not refused and is e
 
    * - Access
      - Outcome
-   * - write to CTRL
-     - Done.
+   * - write to CTRL that changes bit 1 while CTRL.enable is 1 or STATUS.idle is 0 (``wfe_zvo``)
+     - Refused, status 2, CTRL unchanged in both bits.
+   * - any other write to CTRL
+     - Done. In ``wfe`` bit 1 is ignored.
    * - write to STATUS
      - Done. Bit 1 written 1 clears the input error, and other bits are ignored.
    * - write to BATCH, GROUP or DESC while CTRL.enable is 1 or STATUS.idle is 0
@@ -421,7 +431,11 @@ Where requests meet
    * - ring write to BATCH, GROUP or DESC while the engine is busy
      - Refused, status 2.
    * - ring write of CTRL.enable = 0 while a batch is open
-     - Done. The batch is completed and no new one is started.
+     - Done, in ``wfe_zvo`` only when bit 1 is written at its current value. The batch is completed and no new one
+       is started.
+   * - ring write that changes CTRL bit 1 while the engine is busy or enabled (``wfe_zvo``)
+     - Refused, status 2, CTRL unchanged. Every batch in flight and every later one is encoded with the bit it
+       had, until the engine is stopped, drained and the write is repeated.
    * - request for this node while another is held
      - Status 2 for the new request.
    * - request for this node while its main domain is in reset

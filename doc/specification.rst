@@ -19,8 +19,24 @@ Throughput is one field per encode lane per cycle and at most 32 output bytes pe
 (``LANES`` in ``wfe_pkg``) may lie between 3 and 6. It was set after the first synthesis to the value whose cell
 count lies nearest the planned 47,000, and every size that depends on it is derived from it. Four lanes give 57,652
 cells (51,882 without buffers) and three lanes 58,204, because the row reader then keeps eight assembly entries
-instead of four, so ``LANES`` is 4. The count lies 23% above the plan, mainly in flops (9,203 against about 5,800
-planned) in the packer's staging register, the aligner's window queue and the row reader's entries.
+instead of four, so ``LANES`` is 4. The planned size is therefore corrected to the synthesized figure at
+``LANES`` 4, about 58,000 cells, 23% above the requirements' estimate of 47,000. The difference lies mainly in flops
+(9,203 against about 5,800 estimated): the packer's staging register, the aligner's window queue and the row
+reader's entries. The design is neither padded nor cut to reach the estimate.
+
+.. list-table:: First synthesis at ``LANES`` 4 (run r01)
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - cells
+     - 57,652
+   * - cells without buffers
+     - 51,882
+   * - flops
+     - 9,203
+   * - clock gates
+     - 76
 
 The ports, stream rules and registers are given in *Row encoder interface*, and the needs of the chip top in
 *Row encoder integration*.
@@ -219,8 +235,9 @@ Stage L1 looks up DESC[column] and GROUP, applies zigzag to signed columns and f
 Stage L2 forms the 11-byte field vector (the tag, then the value bytes) and the length: the byte count plus 1 for a
 varint, 9 for fixed64 and 0 for an invalid lane. It registers the flags ``row_first``, ``row_last``,
 ``batch_last``, ``in_group``, ``group_first`` and ``group_last`` (the group's last column, clipped to C - 1), and
-``is_zero``, which only the late revision uses. The lane group also registers in L2 the prefix sums P\ :sub:`1` to
-P\ :sub:`LANES` of the lane lengths, computed from the byte counts registered in L1.
+``is_zero``. No unit reads ``is_zero``, so synthesis removes it and the L1 zero flag behind it from the netlist.
+The lane group also registers in L2 the prefix sums P\ :sub:`1` to P\ :sub:`LANES` of the lane lengths, computed
+from the byte counts registered in L1.
 
 Packer
 ======
@@ -380,10 +397,12 @@ as soon as it is written, ahead of the descriptor. It frees the windows below th
 A beat has the form D0 [a] D1 [b] D2, in which each D is a run of data bytes and a and b are at most one record
 prefix and one group header in stream order, 32 bytes in all. A prefix whose group starts at the record's first
 field is merged with the header and counts as one of each. A beat ends early where a further item would be needed,
-at the end of the bytes written so far, and at the end of the batch's last record. A beat holding only a prefix is
-sent when the record's data have not yet been written. Output byte j comes from data position q + j,
-q + j - len(a) or q + j - len(a) - len(b), or from an item, so the beat is one 32-byte barrel shift of the two
-windows at q followed by three short shifts. Items at the same position follow each other in stream order.
+at the end of the bytes written so far, and at the end of the batch's last record. An item is sent as soon as every
+data byte ahead of its position has been written (``wr_pos`` at or past the position), so a beat may hold only a
+prefix, only a group header, or both, and an item at the end of the written data never waits for later data.
+Output byte j comes from data position q + j, q + j - len(a) or q + j - len(a) - len(b), or from an item, so the
+beat is one 32-byte barrel shift of the two windows at q followed by three short shifts. Items at the same
+position follow each other in stream order.
 
 The aligner's plan stage registers the layout of the next beat (its read position, the item positions and the item
 bytes) and loads when ``slice_room`` is 1, a register in the output slice that is 1 when at most one entry will be
@@ -771,24 +790,114 @@ Late change: zero-value omission
 
 Zero-value omission is added after netlist freeze as one functional ECO on the frozen database, giving the
 revision ``wfe_zvo``. The customer's host library has not yet approved the mode, so the base revision always sends
-every field, and both revisions are delivered.
+every field, and both revisions are delivered. In ``wfe`` CTRL bit 1 reads 0 and ignores writes.
 
-The change does the following.
+Function
+--------
 
-* It adds one flop, CTRL bit 1. When the bit is 1, a lane whose value is zero sends neither tag nor value,
-  whatever its encoding. Its length, its share of the prefix sums and its byte enables are zero, so the packer and
-  the length tracker count no bytes for it.
-* It lands in lane stage L2, ahead of the packer loop, and uses the zero flag that L1 already registers for
-  ``is_zero``. The packer, length tracker and aligner are not changed, because they already handle lane lengths
-  of 0.
-* It adds or moves at most 250 cells. Placement and the clock tree stay frozen, and the new flop joins an existing
-  clock leaf and scan chain. The starting utilisation of 48% leaves whitespace near the lanes and the register
-  block for it.
-
-The following rules are fixed now, and the base aligner, packer and length tracker support them.
+CTRL bit 1 (``omit_zero``) enables the mode. While it is 1, a field whose 64-bit value is zero sends neither tag
+nor value, whatever its encoding, and the packer and the length tracker count no bytes for it. A signed zero has
+the zigzag value 0 and is omitted, while -1 (zigzag 1) and a fixed64 value with only its low bytes zero are sent.
+Every row still gives one record, and the record length and group length count only the bytes sent.
 
 * A group whose fields are all omitted is sent as its tag and 0x00, and counts 2 bytes in its record.
 * A record with no group and every field omitted is sent as the single byte 0x00. A record whose only content is an
   empty group is sent as 0x02, the group tag and 0x00.
+* The group header stands before the group's first sent field, or where that field would stand when the whole
+  group is omitted. When every field ahead of the group is omitted, the header follows the prefix directly.
 * Items at the same position follow each other in stream order, so an empty record's prefix comes before the next
-  record's prefix.
+  record's prefix, and an empty group's header at the end of a record comes before the next record's prefix.
+* TLAST is set on the beat that ends the batch's last record, which may be a record of the single byte 0x00.
+
+The base aligner, packer and length tracker were built to these rules (*Row encoder design review*, row R16).
+
+Writing the bit
+---------------
+
+CTRL bit 1 is configuration, like BATCH, GROUP and DESC. A CTRL write that changes bit 1 while CTRL.enable is 1 or
+STATUS.idle is 0 is refused with status 2, and CTRL keeps both bits. A CTRL write that leaves bit 1 at its value
+is done as in the base revision, so CTRL.enable keeps its rule of taking effect at a batch boundary. The bit can
+therefore change only while the engine is stopped and drained, and it applies from the first batch accepted after
+CTRL.enable is next written 1. Every batch is encoded with one value of the bit.
+
+Refusal was chosen over a write that is accepted while busy and sampled at the next batch start. The lanes do not
+mark a batch start, so a sampled copy would need its own flop and a load condition that follows the batch boundary
+through the reader and both lane stages, and the bench would have to track which batch each value applies to. The
+refusal adds one compare to the write decode, and the host already stops the engine to change BATCH, GROUP or DESC.
+To stop the engine with omission on, the host writes 0x0002, since 0x0000 would change the bit and be refused.
+
+A main reset clears the bit. A ring reset leaves it unchanged.
+
+Implementation
+--------------
+
+* One flop, ``u_regs.omit_zero``, is added next to CTRL.enable in ``wfe_regs``. Like CTRL.enable it is clocked by
+  ``clk`` without a gate and has a synchronous reset to 0, and it is scanned like every other register.
+* Lane stage L2 forms the lane length as 0 when the lane is invalid, or when ``omit_zero`` is 1 and the L1 value
+  register is zero. The test reads all 64 bits of that register, because the L1 zero flag is not in the frozen
+  netlist, and so it needs no new flop. The register holds the value after zigzag, which is zero only for a zero
+  column value.
+* The length feeds the lane's length register and the prefix sums, both registered at the end of L2, so the
+  packer's fit-and-advance loop sees registered lengths and no new logic. The packer enables a lane's bytes below
+  its length, so a length of 0 also clears the lane's byte enables.
+* The lane stays valid and keeps its flags (``row_first``, ``row_last``, ``batch_last`` and the group flags), so
+  record and group ends are still found.
+* The packer, length tracker, aligner and output slice are not changed.
+
+The ECO adds or moves at most 250 cells. Synthesized on their own with the same cells and settings
+(``make zvo-cells``), the two changed modules grow by 112 cells: ``wfe_lanes`` from 3,681 to 3,785, mostly the four
+64-bit zero tests, and ``wfe_regs`` from 454 to 462 with the new flop. That leaves 138 for cells that the physical
+ECO moves or buffers. A flat resynthesis of the revision gives 58,096 cells against 57,829 for the base with the same
+settings, because ABC restructures logic far from the change, so it does not measure the ECO. Placement and the
+clock tree stay frozen. The new flop joins the ungated leaf that clocks CTRL.enable, and one of the scan
+chains that hold 1,150 flops in the base layout (chains 0, 1, 3, 4 and 6 of runs r07), so that every chain stays
+within one flop of the others. The starting utilisation of 48% leaves whitespace near the lanes and the register
+block.
+
+The RTL, model and bench changes are kept as patches in ``eco/``, which ``make zvo-sources`` applies to a copy of
+the frozen sources in ``build/zvo/src``, so that the frozen files and the base database stay as they are.
+
+Rates
+-----
+
+Omission only removes output bytes. The lanes still take ``LANES`` fields a cycle whether they are sent or not, so
+the rates of section Throughput hold, and the field rate of the revision counts every field read from the banks:
+
+   ``field_rate_pct`` = 100 × (fields sent + fields omitted) / (``LANES`` × cycles)
+
+A record of the single byte 0x00 still needs a beat of its own, since a beat holds one record start. Rows of at
+least ``LANES`` columns leave at most one record a cycle, and narrower rows one record a cycle, so empty records do
+not lower the rate.
+
+Verification
+------------
+
+The revision's bench is the base bench with the model and bench patched. Every base run is kept with the bit at 0
+and must give the base results, and ``test=mixed`` still matches the port trace recorded on the base revision
+cycle for cycle. The following runs are changed or added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - The base workload with the bit at 0, which prints ``FIGURE base_field_rate_pct N``, then the same 40 batches
+       with the bit at 1 and about a quarter of the values zero, whole rows and the group's columns among them. The
+       second part prints ``FIGURE field_rate_pct N``, counting sent and omitted fields, and must reach 95.
+   * - ``test=omission``
+     - Writes of the bit while idle, while enabled and in mid-batch, with the outcome read back and the running
+       batch checked. The cases of *Row encoder design review*, rows Z1, Z3 and Z5, each drained within 60 cycles
+       of being queued. Directed records: empty records and groups, a group at the record's start behind omitted
+       fields, an empty group before the next record's prefix, 0x00 as the batch's last record, signed and fixed64
+       zeros, and prefixes and headers at the 127 and 128 byte boundaries. Random batches at zero densities from 0
+       to 100% with ``s_axis_tvalid`` gaps and ``m_axis_tready`` low, 1-column all-zero batches with the output
+       stopped for 2,000 cycles, and a main reset that clears the bit in mid-traffic.
+
+The lane unit test of the revision (``make zvo-unit-lane``) adds omitted zeros of every encoding and two random
+passes with the bit set, and the model's self-test (``make zvo-model-test``) adds the known records of rows Z1 and
+Z5.
+
+The model encodes each batch with the bit as it stood when the batch's TLAST beat was accepted, which is exact
+because the bit cannot change while a batch is open.

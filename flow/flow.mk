@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-congestion cts route final eco views layout-picture flow-ci flow-clean
+.PHONY: synth floorplan place place-congestion cts route final eco layout-picture flow-ci flow-clean
 
 synth:
 	$(ORFS) synth
@@ -37,36 +37,28 @@ route:
 final:
 	$(ORFS) finish
 
-# post-route ECO: the routed database repaired on its extracted parasitics, in a flow variant of its own
-# (on trial: make signoff and the views still take the base variant)
+# post-route ECO: the routed database repaired on its extracted parasitics, in a flow variant of its own,
+# whose final database is the one signed off
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/wfe/eco
+FINAL_RESULTS = $(ECO_RESULTS)
 
 eco: final
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_routed.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_routed.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# hand-off views, one corner a session, so that neither model takes the other's delays
-# The models are written from the SDC without set_driving_cell, which would count a port driver into every arc.
-VIEWS = $(abspath $(BUILD))/views
-
-views: final
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/wfe.sdc
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wfe.gds
-	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS)/wfe_model.sdc
-	for corner in slow fast; do \
-		$(ORFS) run CORNERS=$$corner WFE_VIEWS=$(VIEWS) RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
-			RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
-	done
-
 PYTHON_EXE ?= python3
+PICTURE_TITLE ?= wfe, routed
 
-layout-picture: final
-	$(PYTHON_EXE) flow/scripts/layout_png.py $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/reports/layout.png
+layout-picture: eco
+	mkdir -p $(BUILD)
+	ODB=$(FINAL_RESULTS)/6_final.odb CELLS=$(BUILD)/layout_cells.txt \
+		openroad -exit -no_init -no_splash -threads 1 flow/scripts/unit_picture.tcl
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(BUILD)/layout_cells.txt $(BUILD)/layout.png '$(PICTURE_TITLE)'
 
 # a name in the SDC that matches nothing is only a warning in OpenSTA
 flow-ci: place

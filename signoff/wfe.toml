@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/flow/results/asap7/wfe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wfe/base/6_final.odb"
-gds = "build/flow/results/asap7/wfe/base/6_final.gds"
+odb = "build/flow/results/asap7/wfe/eco/6_final.odb"
+gds = "build/flow/results/asap7/wfe/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -79,3 +79,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched after placement"
+
+# hand-off abstract and timing models, as make views writes them
+[[rebuilt]]
+committed = "views/wfe/wfe.lef"
+built = "build/views/wfe/wfe.lef"
+
+[[rebuilt]]
+committed = "views/wfe/wfe_*.lib"
+built = "build/views/wfe/wfe_*.lib"
