@@ -80,6 +80,24 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - 0
      - 0 router markers, no DRC marker outside the stock rules
      - 17,314 um2, 52.0% of the core, 70,346 cells
+   * - r08_correlation
+     - 8213782 (layout of r07)
+     - timing of r07's global route against its extraction, 50 worst setup and 56 read-address hold endpoints
+     - -3.1 estimated, -78.5 extracted
+     - -6.9, -842.2
+     - +5.1 estimated, -6.8 extracted
+     - 0
+     - not run
+     - data loss on long repair nets, clock layers cleared
+   * - r09_aligner_trial
+     - bd41d66 (RTL), flow in the working tree
+     - global route
+     - -32.8 (before rerouting the repaired nets -2.0)
+     - -149.0
+     - +5.0
+     - 0
+     - not run
+     - 58,544 cells synthesized, 49% of the core at global route
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It is written by ``signoff run
 signoff/wfe.toml --record`` and read by the command's ``record`` check.

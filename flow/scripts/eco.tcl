@@ -49,31 +49,72 @@ foreach inst $locked {
 check_placement -verbose
 
 # nets on a new, resized or moved cell lose their wires and are routed again
-set changed {}
-set cells 0
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr cells
+  lappend changed_cells $inst
+}
+
+# So do the nets of the cells beside a changed one, in its row and the rows above and below. A new neighbour can
+# take the access point of a routed pin, and in r07 the router stopped on such a pin (DRT-1231) 35 minutes in.
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set touched [dict create]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  dict set touched [$inst getName] $inst
+  dict for {y row} $rows {
+    if {$y < [$box yMin] - $row_height || $y > [$box yMax]} continue
+    foreach other $row {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+      dict set touched [$other getName] $other
+    }
+  }
+}
+
+proc destroy_wires {inst} {
+  set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set changed [$net getName] $net
-  }
-}
-set rerouted 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
     odb::dbWire_destroy $wire
-    incr rerouted
+    incr count
   }
+  return $count
 }
-utl::info FLW 971 "$cells cells new, resized or moved, $rerouted nets to route again"
+
+set rerouted 0
+dict for {name inst} $touched {
+  incr rerouted [destroy_wires $inst]
+}
+utl::info FLW 971 "[llength $changed_cells] cells new, resized or moved, [dict size $touched] cells with their\
+  neighbours, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+# A pin that still has no access point stops the router with DRT-1231: its cell's nets lose their wires too, and the
+# route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) \
+    -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt == 3 || $pins eq ""} { error $message }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    utl::info FLW 972 "no access point at $pin, [destroy_wires $inst] nets of its cell to route again"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
