@@ -498,29 +498,24 @@ module wfe_aligner import wfe_pkg::*; (
   assign window_pair = {window_high[247:0], window_low};
 
   // each step keeps only the bytes that the later steps can still reach
-  always_comb begin
-    for (int i = 0; i < 376; i++)
-      shift_16[i] = shift_select[i * 8 / 376][4] ? window_pair[i + 128] : window_pair[i];
+  for (genvar i = 0; i < 376; i++) begin : g_shift_16
+    assign shift_16[i] = shift_select[i * 8 / 376][4] ? window_pair[i + 128] : window_pair[i];
   end
 
-  always_comb begin
-    for (int i = 0; i < 312; i++)
-      shift_8[i] = shift_select[i * 8 / 312][3] ? shift_16[i + 64] : shift_16[i];
+  for (genvar i = 0; i < 312; i++) begin : g_shift_8
+    assign shift_8[i] = shift_select[i * 8 / 312][3] ? shift_16[i + 64] : shift_16[i];
   end
 
-  always_comb begin
-    for (int i = 0; i < 280; i++)
-      shift_4[i] = shift_select[i * 8 / 280][2] ? shift_8[i + 32] : shift_8[i];
+  for (genvar i = 0; i < 280; i++) begin : g_shift_4
+    assign shift_4[i] = shift_select[i * 8 / 280][2] ? shift_8[i + 32] : shift_8[i];
   end
 
-  always_comb begin
-    for (int i = 0; i < 264; i++)
-      shift_2[i] = shift_select[i * 8 / 264][1] ? shift_4[i + 16] : shift_4[i];
+  for (genvar i = 0; i < 264; i++) begin : g_shift_2
+    assign shift_2[i] = shift_select[i * 8 / 264][1] ? shift_4[i + 16] : shift_4[i];
   end
 
-  always_comb begin
-    for (int i = 0; i < 256; i++)
-      shifted[i] = shift_select[i / 32][0] ? shift_2[i + 8] : shift_2[i];
+  for (genvar i = 0; i < 256; i++) begin : g_shift_1
+    assign shifted[i] = shift_select[i / 32][0] ? shift_2[i + 8] : shift_2[i];
   end
 
   // byte regions of the beat as masks over its 32 bytes

@@ -3,8 +3,8 @@ load_design 6_routed.odb 6_routed.sdc
 set block [ord::get_db_block]
 
 # parasitics of the routed wires at both corners, from the final report's extraction
-# Extraction inside this session rewrites the wires' encoding, and the detailed route that followed it in r07
-# saw every old wire as a conflict (about a million markers in its first pass).
+# After an extraction in this session, the detailed route saw every old wire as a conflict (run r10, 1.7 million
+# markers in its first pass), and with the SPEF read it did not.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
 }
@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 }
 
 # So do the nets of the cells beside a changed one, in its row and the rows above and below. A new neighbour can
-# take the access point of a routed pin, and in r07 the router stopped on such a pin (DRT-1231) 35 minutes in.
+# take the access point of a routed pin, and in run r10 the router stopped on such a pin (DRT-1231) 35 minutes in.
 set reach [expr {[$block getDbUnitsPerMicron] / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows [dict create]
