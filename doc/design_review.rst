@@ -192,15 +192,16 @@ now in the specification or the patch, and the test or run that covers it.
      - Nothing in the base reads ``is_zero``, so synthesis removes it, its L1 flag and the zero test, and the frozen
        netlist has no zero flag for L2 to use.
      - serious
-     - L2 tests all 64 bits of the L1 value register, which holds the value after zigzag and is zero only for a zero
-       value, so no flop is added. The base RTL is frozen and keeps its unread flag, which costs no cell.
+     - L1 tests the 64-bit field value at the lane's input and registers a byte count of 15 for an omitted field,
+       so the L2 length wraps to 0 and no flop is added. L2, the prefix sums and the packer are not changed. The
+       base RTL is frozen and keeps its unread flag, which costs no cell.
      - ``test=omission`` with 0 of every encoding omitted and 128, -1, -2\ :sup:`63`, fixed64 2\ :sup:`63` and 1
        kept; ``make zvo-unit-lane``; ``make zvo-cells``
    * - Z4
      - A copy of the bit sampled per slot at ingest is overwritten by the next batch before the old batch reaches L2
        (R = 1, C = 1, back-to-back batches), and a sampled copy costs more flops.
      - serious
-     - The bit acts directly in L2. A CTRL write that changes bit 1 while CTRL.enable is 1 or STATUS.idle is 0 is
+     - The bit acts directly in L1. A CTRL write that changes bit 1 while CTRL.enable is 1 or STATUS.idle is 0 is
        refused with status 2 and CTRL unchanged, so every batch sees one value.
      - ``test=omission``: writes in mid-batch, while enabled and while idle, read back, and the reset value;
        model self-test

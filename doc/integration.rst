@@ -35,9 +35,9 @@ no phase relation between the two clocks in ``func``. Every input, the clocks in
 clock pin.
 
 The insertion delay below is measured from an ideal edge at the clock pin, without a pin driver and without
-derates, in the sessions that write the timing models from the r07 database. It is the delay that the models
-carry in their arcs. The latest clock pin of ``clk`` at every corner is the read clock of a column bank macro,
-which has its own buffer string.
+derates, in the sessions that write the timing models from the r11 database. It is the delay that the models
+carry in their arcs. The latest clock pin of ``clk`` is an aligner window-entry flop, on the slow gated leaves that
+run r11 records as open.
 
 .. list-table::
    :header-rows: 1
@@ -49,24 +49,24 @@ which has its own buffer string.
      - ``ring_clk``, mean (ps)
      - ``ring_clk``, earliest to latest pin (ps)
    * - SS
-     - 278.9
-     - 212.3 to 360.2
-     - 100.5
-     - 84.7 to 107.4
+     - 290.4
+     - 218.2 to 431.0
+     - 100.9
+     - 94.0 to 107.2
    * - TT
-     - 213.3
-     - 162.8 to 286.4
-     - 76.7
-     - 64.6 to 81.8
+     - 222.7
+     - 171.0 to 333.3
+     - 76.8
+     - 72.0 to 81.5
    * - FF
-     - 176.0
-     - 134.4 to 245.7
-     - 63.0
-     - 53.3 to 67.0
+     - 184.3
+     - 144.0 to 277.5
+     - 63.1
+     - 59.4 to 66.7
 
 The top balances its own stream and ring registers against the mean arrival of the corner that it times. With
-the driver and the 5% derate of the block's SDC, the flow's final report of r07 read 249.9 to 438.0 ps for
-``clk`` at SS.
+the driver and the 5% derate of the block's SDC, the figures of r07 were 249.9 to 438.0 ps for ``clk`` at SS; those
+of r11 were not read out.
 
 Resets
 ======
@@ -243,8 +243,8 @@ or 10 fF on ``m_axis_*``.
 period with the output delay of the port counted in it.
 
 The worst port slack of the r07 sign-off in ``func``, with the budgets above, 5% derates and extracted
-parasitics, is given below. The one miss, hold at ``scan_in[0]``, is one of the 28 hold misses of r07 that are
-still open.
+parasitics, is given below. The one miss of r07, hold at ``scan_in[0]``, was one of its 28 hold misses. In the r11
+sign-off the only port miss is hold at ``scan_in[6]``, by 1.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,7 @@ customer's host library has not yet approved the mode, so both revisions are del
 while CTRL.enable is 0 and STATUS.idle is 1: CTRL written 0x0002 reads back 0x0002 on ``wfe_zvo`` and 0x0000 on
 ``wfe``.
 
-Neither revision has passed sign-off yet. The views of ``wfe`` are built from the r07 database. Those of
+Neither revision has passed sign-off yet. The committed views of ``wfe`` are built from the r11 database. Those of
 ``wfe_zvo`` wait for its ECO database.
 
 Views
@@ -439,7 +439,7 @@ library is named after the revision and corner (``wfe_SS``, ``wfe_zvo_SS``), and
 The abstracts and models are committed under ``views/wfe`` and ``views/wfe_zvo``, each beginning with a comment
 that names its generator. ``make views-update`` copies the built ones there, and sign-off compares the committed
 copies with a fresh build (Liberty figures within 1% or 0.5 ps). The views of ``wfe`` built twice from the r07
-database were the same to the byte.
+database were the same to the byte. Those committed now come from r11.
 
 What the views leave out
 ------------------------

@@ -639,6 +639,11 @@ The height, 144.3 um, is rounded to whole rows of 0.27 um, 535 rows or 144.45 um
 230.90 × 144.45 um (33,354 um², 48.0% filled at the start), and the die adds 2.16 um (8 rows) on every side,
 235.22 × 148.77 um.
 
+The outline was fixed at RTL freeze from the frozen netlist by this rule: a core of 4,273 sites by 534 rows,
+230.742 × 144.180 um, and a die of 235.062 × 148.500 um (34,907 um², within the 35,000 um² that the limits allow).
+The floorplan script takes these figures and no longer sizes the core, so a larger netlist raises the utilisation
+instead (48.3% at the floorplan in run r11) and the floorplan check reports it.
+
 Macros
 ------
 
@@ -833,26 +838,28 @@ Implementation
 
 * One flop, ``u_regs.omit_zero``, is added next to CTRL.enable in ``wfe_regs``. Like CTRL.enable it is clocked by
   ``clk`` without a gate and has a synchronous reset to 0, and it is scanned like every other register.
-* Lane stage L2 forms the lane length as 0 when the lane is invalid, or when ``omit_zero`` is 1 and the L1 value
-  register is zero. The test reads all 64 bits of that register, because the L1 zero flag is not in the frozen
-  netlist, and so it needs no new flop. The register holds the value after zigzag, which is zero only for a zero
-  column value.
-* The length feeds the lane's length register and the prefix sums, both registered at the end of L2, so the
-  packer's fit-and-advance loop sees registered lengths and no new logic. The packer enables a lane's bytes below
-  its length, so a length of 0 also clears the lane's byte enables.
+* Lane stage L1 registers a byte count of 15 for a field whose 64-bit value is zero while ``omit_zero`` is 1. No
+  encoding reaches 15, and the L2 length (the count plus 1, four bits wide) wraps to 0. The zero test reads the field
+  value at the lane's input, which is the row reader's output register, so it needs no new flop.
+* L2, the prefix sums and the packer's fit-and-advance loop take no new logic, since they already handle lengths of
+  0. The packer enables a lane's bytes below its length, so a length of 0 also clears the lane's byte enables and
+  hides the continuation bits that the count of 15 sets in the lane's byte vector.
 * The lane stays valid and keeps its flags (``row_first``, ``row_last``, ``batch_last`` and the group flags), so
   record and group ends are still found.
 * The packer, length tracker, aligner and output slice are not changed.
 
 The ECO adds or moves at most 250 cells. Synthesized on their own with the same cells and settings
-(``make zvo-cells``), the two changed modules grow by 112 cells: ``wfe_lanes`` from 3,681 to 3,785, mostly the four
-64-bit zero tests, and ``wfe_regs`` from 454 to 462 with the new flop. That leaves 138 for cells that the physical
-ECO moves or buffers. A flat resynthesis of the revision gives 58,096 cells against 57,829 for the base with the same
-settings, because ABC restructures logic far from the change, so it does not measure the ECO. Placement and the
-clock tree stay frozen. The new flop joins the ungated leaf that clocks CTRL.enable, and one of the scan
-chains that hold 1,150 flops in the base layout (chains 0, 1, 3, 4 and 6 of runs r07), so that every chain stays
-within one flop of the others. The starting utilisation of 48% leaves whitespace near the lanes and the register
-block.
+(``make zvo-cells``), the two changed modules grow by 61 cells: ``wfe_lanes`` from 3,681 to 3,734, mostly the four
+64-bit zero tests, and ``wfe_regs`` from 454 to 462 with the new flop. A flat resynthesis of the revision does not
+measure the ECO, because ABC restructures logic far from the change. Placement and the clock tree stay frozen. The
+new flop joins the ungated leaf that clocks CTRL.enable, and one of the scan chains that hold 1,150 flops in the
+base layout (chains 0, 1, 3, 4 and 6 of runs r07), so that every chain stays within one flop of the others. The
+starting utilisation of 48% leaves whitespace near the lanes and the register block.
+
+The physical ECO (``make zvo``) is a script on the routed base database. The zero tests are 64-input AND trees on
+the row reader's output registers, and each one gates the four D pins of its lane's count register, so no path in
+L2 changes. The CTRL write refusal, the read-back of bit 1 and the write of the new flop are made by hand in the
+register block. Every other cell keeps its place, and only the nets whose pins change are routed again.
 
 The RTL, model and bench changes are kept as patches in ``eco/``, which ``make zvo-sources`` applies to a copy of
 the frozen sources in ``build/zvo/src``, so that the frozen files and the base database stay as they are.

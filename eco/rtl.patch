@@ -36,26 +36,35 @@ diff -ruN a/rtl/wfe_lane.sv b/rtl/wfe_lane.sv
    output logic [3:0]  length,
    output wfe_lane_t   lane
  );
-@@ -41,6 +42,7 @@
-   logic [5:0]  first_flags;
- 
-   // second stage
+@@ -28,6 +29,7 @@
+   logic [9:1]  used_zigzag;
+   logic [9:1]  used;
+   logic [3:0]  count;
 +  logic        omitted;
-   logic [87:0] bytes;
-   logic        load_second;
-   logic        second_gated_clk;
-@@ -116,7 +118,10 @@
-                     in_group & (field.column == group_first), in_group & (field.column == group_limit)};
+   logic        load_first;
+   logic        first_gated_clk;
+ 
+@@ -88,6 +90,11 @@
+     end
    end
  
--  assign length = first_valid ? first_count + 4'd1 : 4'd0;
-+  // The zero test reads the L1 value register, because synthesis removed the unread L1 zero flag from the frozen
-+  // netlist. Zigzag maps only 0 to 0, so the encoded value is zero exactly when the column value is.
-+  assign omitted = omit_zero & ~|first_value;
-+  assign length = (first_valid & ~omitted) ? first_count + 4'd1 : 4'd0;
++  // An omitted field registers a byte count of 15, which no encoding reaches, so its length wraps to 0 in L2 and
++  // the prefix sums and the packer see an empty lane. The count also sets the continuation bits of its byte
++  // vector, which the packer masks with the length.
++  assign omitted = omit_zero & ~|field.value;
++
+   // first stage
+   assign load_first = advance & field.valid;
  
-   // byte vector: tag, then seven-bit groups or eight fixed bytes
-   assign bytes[7:0] = {1'b0, first_field, 2'b00, first_fixed};
+@@ -110,7 +117,7 @@
+     first_value <= encoded;
+     first_field <= descriptor[3:0];
+     first_fixed <= fixed;
+-    first_count <= count;
++    first_count <= omitted ? 4'd15 : count;
+     first_is_zero <= ~|field.value;
+     first_flags <= {field.row_first, field.row_last, field.batch_last, in_group,
+                     in_group & (field.column == group_first), in_group & (field.column == group_limit)};
 diff -ruN a/rtl/wfe_lanes.sv b/rtl/wfe_lanes.sv
 --- a/rtl/wfe_lanes.sv
 +++ b/rtl/wfe_lanes.sv

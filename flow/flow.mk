@@ -37,10 +37,10 @@ route:
 final:
 	$(ORFS) finish
 
-# post-route ECO: the routed database repaired on its extracted parasitics, in a flow variant of its own,
-# whose final database is the one signed off
+# post-route ECO: the routed database repaired on its extracted parasitics, in a flow variant of its own
+# (on trial: its routing left markers in run r11, so sign-off and the views take the base variant)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/wfe/eco
-FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_RESULTS = $(FLOW_RESULTS)
 
 eco: final
 	mkdir -p $(ECO_RESULTS)
@@ -54,7 +54,7 @@ eco: final
 PYTHON_EXE ?= python3
 PICTURE_TITLE ?= wfe, routed
 
-layout-picture: eco
+layout-picture: final
 	mkdir -p $(BUILD)
 	ODB=$(FINAL_RESULTS)/6_final.odb CELLS=$(BUILD)/layout_cells.txt \
 		openroad -exit -no_init -no_splash -threads 1 flow/scripts/unit_picture.tcl

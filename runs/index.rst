@@ -98,6 +98,24 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - 0
      - not run
      - 58,544 cells synthesized, 49% of the core at global route
+   * - r10_eco_on_r07
+     - 14f520b
+     - post-route ECO on the layout of r07, four routing attempts
+     - repair +3.5 on the old parasitics
+     - n/a
+     - repair +3.0
+     - 0
+     - 1.7 million markers (A), DRT-1231 (B), stopped (C, D)
+     - 159 cells changed
+   * - r11_full_pass
+     - 3dcfd9d
+     - GDS, full sign-off in both modes; ECO with 580 markers left
+     - -21.8 (global route +14.2; after the ECO -21.7)
+     - -203.2
+     - -1.8, 2 endpoints
+     - 0
+     - 0 on the base layout, 580 after the ECO
+     - 72,699 cells, 52.9% of the core
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It is written by ``signoff run
 signoff/wfe.toml --record`` and read by the command's ``record`` check.

@@ -3,6 +3,10 @@ design = "build/zvo/src/design.json"
 # the tools get twice their usual time on 57,000 cells and the hold buffers
 patience = 2
 
+# the routed base database that the ECO starts from, as ZVO_START in eco/eco.mk
+[vars]
+eco_start = "build/flow/results/asap7/wfe/base/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/wfe/zvo/1_2_yosys.v"
 odb = "build/flow/results/asap7/wfe/zvo/6_final.odb"
@@ -26,10 +30,10 @@ sdc = ["constraints/wfe_shift.sdc"]
 
 # the layout of wfe with one flop added and at most 250 cells placed or moved by the ECO
 [frozen]
-start = "build/flow/results/asap7/wfe/base/6_final.odb"
+start = "$eco_start"
 keep = ["clock_tree", "pins", "outline", "placement"]
 except = ["u_regs.omit_zero*"]
-reason = "u_regs.omit_zero is CTRL bit 1, the one flop that zero-value omission adds; it joins an existing clock leaf and scan chain"
+reason = "u_regs.omit_zero is CTRL bit 1, the one flop that zero-value omission adds; it joins the leaf of CTRL.enable and a scan chain. The change's gates are new cells in free sites, and no start cell moves."
 
 [[goal]]
 figure = "eco_cells"

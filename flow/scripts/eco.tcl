@@ -57,9 +57,9 @@ foreach inst [$block getInsts] {
   lappend changed_cells $inst
 }
 
-# So do the nets of the cells beside a changed one, in its row and the rows above and below. A new neighbour can
-# take the access point of a routed pin, and in run r10 the router stopped on such a pin (DRT-1231) 35 minutes in.
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+# So do the nets of the cells near a changed one, within 1 um and two rows. A new neighbour can take the access
+# point of a routed pin, and in runs r10 and r11 the router stopped on such a pin (DRT-1231) 35 minutes in.
+set reach [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -70,7 +70,7 @@ foreach inst $changed_cells {
   set box [$inst getBBox]
   dict set touched [$inst getName] $inst
   dict for {y row} $rows {
-    if {$y < [$box yMin] - $row_height || $y > [$box yMax]} continue
+    if {$y < [$box yMin] - 2 * $row_height || $y > [$box yMax] + $row_height} continue
     foreach other $row {
       set other_box [$other getBBox]
       if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
@@ -79,11 +79,12 @@ foreach inst $changed_cells {
   }
 }
 
-proc destroy_wires {inst} {
+proc destroy_wires {inst {keep_clock 0}} {
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$keep_clock && [$net getSigType] eq "CLOCK"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     odb::dbWire_destroy $wire
@@ -92,9 +93,14 @@ proc destroy_wires {inst} {
   return $count
 }
 
+# A neighbour keeps its clock wires. In run r11, 379 of the 580 markers that the router could not clear were on
+# rerouted clock nets, most of them spacing to the rails.
 set rerouted 0
-dict for {name inst} $touched {
+foreach inst $changed_cells {
   incr rerouted [destroy_wires $inst]
+}
+dict for {name inst} $touched {
+  incr rerouted [destroy_wires $inst 1]
 }
 utl::info FLW 971 "[llength $changed_cells] cells new, resized or moved, [dict size $touched] cells with their\
   neighbours, $rerouted nets to route again"
@@ -111,7 +117,9 @@ for {set attempt 1} {1} {incr attempt} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {$attempt == 3 || $pins eq ""} { error $message }
   foreach {line pin} $pins {
-    set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [file dirname $pin]]] }
+    if {$inst eq "NULL"} { error "no cell for the pin $pin" }
     utl::info FLW 972 "no access point at $pin, [destroy_wires $inst] nets of its cell to route again"
   }
 }
