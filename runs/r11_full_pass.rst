@@ -67,6 +67,10 @@ of 9,719 registers proved and the other 4 without a difference in 64 random runs
 (1.60% VDD, 1.27% VSS, estimates), routing, gatesim, sdc, constrained, exceptions and goals, and failed slack,
 electrical and clocks as in the table.
 
+The recorded sign-off run of the base layout, with the rows of ``signoff/pending``, ended::
+
+    SIGNOFF OPEN wfe (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
 Clock-pin slew, a regression of this run
 ========================================
 
