@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-congestion cts route final eco layout-picture flow-ci flow-clean
+.PHONY: synth floorplan place place-congestion cts route final eco1 eco2 eco eco-port-trial layout-picture flow-ci flow-clean
 
 synth:
 	$(ORFS) synth
@@ -37,24 +37,46 @@ route:
 final:
 	$(ORFS) finish
 
-# post-route ECO: the routed database repaired on its extracted parasitics, in a flow variant of its own
-# (on trial: its routing left markers in run r11, so sign-off and the views take the base variant)
+# post-route ECO in three rounds, each a flow variant of its own: the routed database repaired on its extracted
+# parasitics, its changed nets routed again and the result extracted. Each round repairs what the one before showed
+# once its new nets had wires (run r11: repair on nets without parasitics was optimistic), and the third also buffers
+# long connections on the paths that still fail (run r12).
+# The detailed route of an ECO takes the whole die in its first pass, so it runs on twelve threads, pinned.
+ECO_CORES ?= 12
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/wfe/eco
-FINAL_RESULTS = $(FLOW_RESULTS)
+FINAL_RESULTS = $(ECO_RESULTS)
+ECO_ROUND = $(ORFS) NUM_CORES=$(ECO_CORES)
 
-eco: final
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_routed.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
-	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_routed.spef
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+# eco_round FROM,TO,LONG_NETS,PORT_LEAVES: one round from variant FROM to variant TO
+define eco_round
+	mkdir -p $(FLOW_WORK)/results/asap7/wfe/$(2)
+	cp $(FLOW_WORK)/results/asap7/wfe/$(1)/6_final.odb $(FLOW_WORK)/results/asap7/wfe/$(2)/6_routed.odb
+	cp $(FLOW_WORK)/results/asap7/wfe/$(1)/6_final.sdc $(FLOW_WORK)/results/asap7/wfe/$(2)/6_routed.sdc
+	cp $(FLOW_WORK)/results/asap7/wfe/$(1)/6_final.spef $(FLOW_WORK)/results/asap7/wfe/$(2)/6_routed.spef
+	$(ECO_ROUND) FLOW_VARIANT=$(2) ECO_LONG_NETS=$(3) ECO_PORT_LEAVES=$(4) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(FLOW_WORK)/results/asap7/wfe/$(2)/6_1_fill.sdc $(FLOW_WORK)/results/asap7/wfe/$(2)/6_final.sdc
+	$(ECO_ROUND) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
+
+eco1: final
+	$(call eco_round,base,eco1,0,0)
+
+eco2: eco1
+	$(call eco_round,eco1,eco2,0,0)
+
+eco: eco2
+	$(call eco_round,eco2,eco,1,0)
+
+# a fourth round that moves port registers clocked far from their group's mean, on trial: in r12 it brought the
+# worst from 111 to 84 ps over the mean (limit 47.05) and cost 7.9 ps of hold, so the signed-off layout leaves it out
+eco-port-trial: eco
+	$(call eco_round,eco,eco4,1,1)
 
 PYTHON_EXE ?= python3
 PICTURE_TITLE ?= wfe, routed
 
-layout-picture: final
+layout-picture: eco
 	mkdir -p $(BUILD)
 	ODB=$(FINAL_RESULTS)/6_final.odb CELLS=$(BUILD)/layout_cells.txt \
 		openroad -exit -no_init -no_splash -threads 1 flow/scripts/unit_picture.tcl

@@ -27,6 +27,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# clock pins over 45 ps of slew at the slow corner (about 60 ps at TT, sign-off's clock slew limit) move to leaf
+# buffers of their own. Their nets and the nets above them are routed again.
+source $::env(WFE_SCRIPTS)/clock_leaf_split.tcl
+set clock_nets [split_clock_leaves $block BUFx4_ASAP7_75t_L 45]
+
+# in the rounds that ask for it, port registers clocked more than 45 ps from their group's mean at the slow corner
+# (sign-off's limit is 47.05 ps) move to a leaf nearer it (eco_port_leaves.tcl)
+if {$::env(ECO_PORT_LEAVES)} {
+  source $::env(WFE_SCRIPTS)/eco_port_leaves.tcl
+  set clock_nets [concat $clock_nets [move_port_registers $block 45 30]]
+}
+
+# in the rounds that ask for it, long connections on failing setup paths get a buffer half way (eco_long_nets.tcl)
+if {$::env(ECO_LONG_NETS)} {
+  source $::env(WFE_SCRIPTS)/eco_long_nets.tcl
+  utl::info FLW 976 "[buffer_long_nets BUFx4_ASAP7_75t_SL 0 30 60] buffers on long connections"
+}
+
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -79,50 +98,28 @@ foreach inst $changed_cells {
   }
 }
 
-proc destroy_wires {inst {keep_clock 0}} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {$keep_clock && [$net getSigType] eq "CLOCK"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr count
-  }
-  return $count
-}
+# Wires of changed nets are destroyed and routed again (eco_route.tcl); their names go to a report.
+source $::env(WFE_SCRIPTS)/eco_route.tcl
+eco_route_open $::env(REPORTS_DIR)/6_eco_rerouted.txt
 
-# A neighbour keeps its clock wires. In run r11, 379 of the 580 markers that the router could not clear were on
-# rerouted clock nets, most of them spacing to the rails.
+# A neighbour keeps its clock wires. The clock nets of a split leaf or a moved port register are routed again.
 set rerouted 0
+foreach net $clock_nets {
+  incr rerouted [eco_destroy $net]
+}
 foreach inst $changed_cells {
-  incr rerouted [destroy_wires $inst]
+  incr rerouted [eco_destroy_cell $inst]
 }
 dict for {name inst} $touched {
-  incr rerouted [destroy_wires $inst 1]
+  incr rerouted [eco_destroy_cell $inst 1]
 }
 utl::info FLW 971 "[llength $changed_cells] cells new, resized or moved, [dict size $touched] cells with their\
   neighbours, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
-# A pin that still has no access point stops the router with DRT-1231: its cell's nets lose their wires too, and the
-# route starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) \
-    -droute_end_iter 64 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$attempt == 3 || $pins eq ""} { error $message }
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [file dirname $pin]]] }
-    if {$inst eq "NULL"} { error "no cell for the pin $pin" }
-    utl::info FLW 972 "no access point at $pin, [destroy_wires $inst] nets of its cell to route again"
-  }
-}
+eco_clear_ndr
+eco_route $::env(REPORTS_DIR)/6_eco_drc.rpt
+eco_route_close
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

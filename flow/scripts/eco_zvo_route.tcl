@@ -3,26 +3,13 @@ load_design 6_eco_zvo.odb 6_eco_zvo.sdc
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
-# DRT-1231 can stop the router on a pin of an untouched net next to a new cell: that net is routed again too
-set attempt 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_zvo_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || [incr attempt] > 3} { error $message }
-  foreach {- name} $pins {
-    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-    set net [[$inst findITerm $pin_name] getNet]
-    utl::info FLW 991 "DRT-1231 on $name: net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
+# routing as in the post-route ECO (eco_route.tcl): no net keeps the tree's double-spacing rule, a pin without an
+# access point has its cell's nets routed again, and so have the nets in the markers that the router leaves
+source $::env(WFE_SCRIPTS)/eco_route.tcl
+eco_route_open $::env(REPORTS_DIR)/6_eco_zvo_rerouted.txt
+eco_clear_ndr
+eco_route $::env(REPORTS_DIR)/6_eco_zvo_drc.rpt
+eco_route_close
 
 filler_placement $::env(FILL_CELLS)
 global_connect

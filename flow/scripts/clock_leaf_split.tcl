@@ -1,0 +1,136 @@
+# Clock leaves that reach across a macro get a buffer of their own on the far side.
+#
+# In run r11 the tree builder left the leaf buffers of the aligner's quarter-entry gates in the 5 um channel between
+# two record buffer macros, with flops on both sides. The routed leaf wires went round the macros on M2 and M3, and
+# 315 clock pins came to 262 ps of slew at TT, where the placement estimate had seen a short straight wire. Here a
+# register clock pin whose slew on the extracted parasitics exceeds the threshold is moved, with its neighbours on
+# the same side of every macro, to a new leaf buffer beside them. The new buffer hangs on the net above the leaf
+# driver, which runs on the upper clock layers over the macros. Nothing else is judged by geometry alone: on r11, a
+# rule that moved every pin behind a macro would have moved 891 pins, most of them with a slew well inside the limit.
+#
+# split_clock_leaves returns the nets whose pins changed: the parent nets, the split leaves and the new leaves.
+
+proc clock_leaf_macro_boxes {block halo} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  return $boxes
+}
+
+# true if the box spanned by two points overlaps a macro
+proc clock_leaf_blocked {boxes x1 y1 x2 y2} {
+  set lx [expr {min($x1, $x2)}]
+  set hx [expr {max($x1, $x2)}]
+  set ly [expr {min($y1, $y2)}]
+  set hy [expr {max($y1, $y2)}]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$lx < $bx2 && $hx > $bx1 && $ly < $by2 && $hy > $by1} { return 1 }
+  }
+  return 0
+}
+
+proc clock_leaf_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_clock_leaves {block master_name slew_limit {reach_um 12.0}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [clock_leaf_macro_boxes $block [expr {$dbu / 2}]]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { utl::error FLW 980 "no cell $master_name" }
+  set reach [expr {$reach_um * $dbu}]
+  set changed [dict create]
+  set split_nets 0
+  set moved_pins 0
+  set new_buffers 0
+
+  set slow [dict create]
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    if {[get_property $pin slew_max] > $slew_limit} { dict set slow [sta::sta_to_db_pin $pin] 1 }
+  }
+
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    lappend leaves $net
+  }
+
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
+    # register clock pins over the slew threshold
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {![dict exists $slow $iterm]} continue
+      lassign [clock_leaf_center $iterm] x y
+      lappend far [list $iterm $x $y]
+    }
+    if {![llength $far]} continue
+
+    # groups of far pins: a pin joins a group whose seed lies within reach and on the same side of every macro
+    set groups {}
+    foreach pin $far {
+      lassign $pin iterm x y
+      set placed 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex $groups $g 0] seed sx sy
+        if {abs($sx - $x) + abs($sy - $y) > $reach} continue
+        if {[clock_leaf_blocked $boxes $sx $sy $x $y]} continue
+        lset groups $g [concat [lindex $groups $g] [list $pin]]
+        set placed 1
+        break
+      }
+      if {!$placed} { lappend groups [list $pin] }
+    }
+
+    set parent [[$driver_inst findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign $pin iterm x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set cx [expr {$sum_x / [llength $group]}]
+      set cy [expr {$sum_y / [llength $group]}]
+      set name "[$net getName]_split_$index"
+      incr index
+      set new_net [odb::dbNet_create $block $name]
+      $new_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $new_net
+        incr moved_pins
+      }
+      dict set changed [$new_net getName] $new_net
+      incr new_buffers
+    }
+    dict set changed [$net getName] $net
+    dict set changed [$parent getName] $parent
+    incr split_nets
+  }
+  utl::info FLW 981 "$split_nets clock leaves with pins over $slew_limit ps of slew: $moved_pins register pins moved to\
+    $new_buffers new leaf buffers"
+  return [dict values $changed]
+}

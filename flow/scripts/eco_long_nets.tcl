@@ -1,0 +1,57 @@
+# Long connections on failing setup paths get a buffer half way.
+#
+# After r12's second ECO round the worst paths ran from the aligner's cells west of the record buffer macros to
+# cells east of them: u_aligner.shift_select[8] to u_out_slice.m_axis_tdata[59] lost 174 ps in one OA211x2 driving
+# a single load 43 um away across two macros (29.9 fF). The repair did not buffer such nets (RSZ-0075, no buffered
+# net found), so here each connection on a failing path whose load lies more than reach_um from its driver gets a
+# buffer at the middle, which legalisation moves to the nearest free site, in the channel or beside the macro, if the
+# slew at that load exceeds slew_limit (a driver that the wire already slows). The loads of that net within 10 um of
+# the far load move with it.
+#
+# buffer_long_nets returns the number of buffers inserted.
+
+proc eco_pin_location {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc buffer_long_nets {master slack_limit reach_um slew_limit {paths 200}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set done [dict create]
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+                  -slack_max $slack_limit -sort_by_slack] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$previous ne "" && [get_property $previous direction] eq "output" \
+            && [get_property $pin direction] eq "input"} {
+        lassign [eco_pin_location $previous] dx dy
+        lassign [eco_pin_location $pin] lx ly
+        set net [get_nets -of_objects $pin]
+        set key [get_full_name $net]
+        if {abs($lx - $dx) + abs($ly - $dy) > $reach && ![dict exists $done $key]
+            && [get_property $pin slew_max] > $slew_limit} {
+          dict set done $key 1
+          # the far load and the loads near it
+          set loads {}
+          foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [eco_pin_location $load] x y
+            if {abs($x - $lx) + abs($y - $ly) <= 10 * $dbu} { lappend loads $load }
+          }
+          set x [expr {($dx + $lx) / 2.0 / $dbu}]
+          set y [expr {($dy + $ly) / 2.0 / $dbu}]
+          insert_buffer -buffer_cell $master -net $net -load_pins $loads -location [list $x $y] \
+            -buffer_name "eco_long_$count" -net_name "eco_long_net_$count"
+          utl::info FLW 975 [format "eco_long_%d on %s: %d loads %.1f um from the driver" $count $key \
+            [llength $loads] [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]]
+          incr count
+        }
+      }
+      set previous $pin
+    }
+  }
+  return $count
+}

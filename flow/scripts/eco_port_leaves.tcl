@@ -1,0 +1,107 @@
+# Port registers clocked far from the mean of their group move to a nearby leaf of the same clock gate.
+#
+# The tree hook does this on placement parasitics (post_cts.tcl). After r12's clock leaf split the extracted
+# parasitics showed u_aligner.g_entry[2].g_part[0].part_data[7], a scan chain's last register, 89 ps after the
+# port registers' mean at SS (limit 47.05 ps): its new leaf buffer hangs at the far end of the gate's first net.
+# Here each port register of clk more than limit_ps from the mean at the slow corner moves to the leaf, within reach_um
+# and under the same gate, whose registers are clocked nearest the mean and within limit_ps of it. A register never changes gate: the leaf's
+# root (the first driver above it that is not a buffer) must be its own. A late register of a gated tree with no such
+# leaf gets a leaf buffer of its own on the gate's output net, half way between the gate and the register, which
+# skips the gated tree's buffers (two stages, 112 ps at SS for part_data[7] in r12's third round).
+#
+# move_port_registers returns the clock nets whose pins changed.
+
+source $::env(WFE_SCRIPTS)/clock_report.tcl
+
+proc eco_buffer_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc move_port_registers {block limit_ps reach_um} {
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+  # Arrivals are read only after a timing update: a pin's arrival asked of a graph that the last edit left without
+  # one crashed the timer (signal 11).
+  sta::worst_slack -max
+
+  # mean arrival at the register clock pins of each leaf, and where its driver stands
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict lappend arrivals $net [get_property $pin arrival_max_rise]
+  }
+  set leaves {}
+  dict for {net values} $arrivals {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net $x $y [[eco_buffer_root $net] getName] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+
+  set port_pins [port_registers [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid s_axis_tready
+    m_axis_* scan_out[*]}]]
+  set mean [lindex [arrival_spread $port_pins arrival_max_rise] 1]
+  # the timing is read before the first change, since the timer's pins are not safe to query after an edit
+  set late_pins {}
+  foreach pin $port_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival - $mean) <= $limit_ps} continue
+    lappend late_pins [list [get_full_name $pin] $arrival [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+  }
+  set changed [dict create]
+  set count 0
+  foreach entry $late_pins {
+    lassign $entry pin_name arrival inst
+    set offset [expr {abs($arrival - $mean)}]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    set old [$iterm getNet]
+    set root [[eco_buffer_root $old] getName]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y leaf_root leaf_arrival
+      if {$leaf_root ne $root || $net eq $old} continue
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+      set leaf_offset [expr {abs($leaf_arrival - $mean)}]
+      if {$leaf_offset <= $limit_ps && $leaf_offset < $offset - 10} {
+        set best $net
+        set offset $leaf_offset
+      }
+    }
+    if {$best eq ""} {
+      set root_net [eco_buffer_root $old]
+      set gate [$root_net getFirstOutput]
+      set late [expr {$arrival > $mean}]
+      if {!$late || $gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        utl::warn FLW 978 "$pin_name: no leaf of its gate within $reach_um um nearer the mean"
+        continue
+      }
+      lassign [[$gate getInst] getLocation] gx gy
+      set best [odb::dbNet_create $block "[$inst getName]_port_clock"]
+      $best setSigType CLOCK
+      set tap [odb::dbInst_create $block $tap_master "[$inst getName]_port_clock_buffer"]
+      [$tap findITerm A] connect $root_net
+      [$tap findITerm Y] connect $best
+      $tap setLocation [expr {($gx + $x) / 2}] [expr {($gy + $y) / 2}]
+      $tap setPlacementStatus PLACED
+      dict set changed [$root_net getName] $root_net
+      set how "a leaf buffer of its own on the gate's net [$root_net getName]"
+    } else {
+      set how [format "leaf %s, whose registers lie %.1f ps from the mean" [$best getName] $offset]
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set changed [$old getName] $old
+    dict set changed [$best getName] $best
+    utl::info FLW 977 "$pin_name moves from [$old getName] to $how"
+    incr count
+  }
+  return [dict values $changed]
+}
