@@ -56,14 +56,22 @@ early: flow-ci
 floorplan-check: flow-ci
 	scripts/check_floorplan.sh $(PLACED_ODB)
 
-# every result from a clean checkout: the base layout to GDS and its views, the sign-off command, the own scripts
-# the own scripts run even when the command fails, and either failure fails the target
-# The post-route ECO (make eco) and the layout of wfe_zvo (make zvo) are left out until their routing is clean.
+# every result from a clean checkout: both revisions to GDS (the base flow, its post-route ECO, and the zero-value
+# omission ECO on that), their views, the sign-off command on each, and the own scripts on each
+# the own scripts run even when the command fails, and any failure fails the target
+ZVO_CHECKS = CHECK_NETLIST=$(FLOW_WORK)/results/asap7/wfe/zvo/6_final.v \
+	CHECK_ODB=$(FLOW_WORK)/results/asap7/wfe/zvo/6_final.odb \
+	CHAIN_REPORT=$(FLOW_WORK)/reports/asap7/wfe/zvo/scan_chains.txt CHECKS=$(BUILD)/checks/zvo
+
 signoff:
-	$(MAKE) final views-wfe
+	$(MAKE) eco
+	$(MAKE) zvo
+	$(MAKE) views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/wfe || status=1; \
+	$(SIGNOFF) run $(ZVO_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/wfe_zvo || status=1; \
 	$(MAKE) -k signoff-scripts selftest latency || status=1; \
+	$(MAKE) -k signoff-scripts $(ZVO_CHECKS) || status=1; \
 	exit $$status
 
 clean:

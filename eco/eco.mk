@@ -65,7 +65,7 @@ zvo-cells: zvo-sources
 
 # the revision's layout: the change made on the routed base database, then the stock final report and GDS
 # The start is the base layout that is signed off, and the chain report is the one that the base flow wrote.
-ZVO_START ?= $(FLOW_WORK)/results/asap7/wfe/base/6_final.odb
+ZVO_START ?= $(FLOW_WORK)/results/asap7/wfe/eco/6_final.odb
 ZVO_CHAINS ?= $(FLOW_WORK)/reports/asap7/wfe/base/scan_chains.txt
 ZVO_RESULTS = $(FLOW_WORK)/results/asap7/wfe/zvo
 
@@ -77,8 +77,7 @@ $(FLOW_WORK)/results/asap7/wfe/eco/6_final.odb:
 zvo: zvo-synth $(ZVO_START)
 	cp $(ZVO_START) $(ZVO_RESULTS)/6_start.odb
 	cp $(ZVO_START:.odb=.sdc) $(ZVO_RESULTS)/6_start.sdc
-	$(ORFS) FLOW_VARIANT=zvo WFE_CHAIN_REPORT=$(abspath $(ZVO_CHAINS)) \
+	$(ECO_ROUND) FLOW_VARIANT=zvo WFE_CHAIN_REPORT=$(abspath $(ZVO_CHAINS)) \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_zvo.tcl RUN_LOG_NAME_STEM=6_eco_zvo
-	$(ORFS) FLOW_VARIANT=zvo run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_zvo_route.tcl RUN_LOG_NAME_STEM=6_eco_zvo_route
 	cp $(ZVO_RESULTS)/6_1_fill.sdc $(ZVO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=zvo do-6_report do-gds
+	$(ECO_ROUND) FLOW_VARIANT=zvo do-6_report do-gds

@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-congestion cts route final eco1 eco2 eco eco-port-trial layout-picture flow-ci flow-clean
+.PHONY: synth floorplan place place-congestion cts route final eco1 eco2 eco3 eco layout-picture flow-ci flow-clean
 
 synth:
 	$(ORFS) synth
@@ -37,10 +37,11 @@ route:
 final:
 	$(ORFS) finish
 
-# post-route ECO in three rounds, each a flow variant of its own: the routed database repaired on its extracted
+# post-route ECO in four rounds, each a flow variant of its own: the routed database repaired on its extracted
 # parasitics, its changed nets routed again and the result extracted. Each round repairs what the one before showed
-# once its new nets had wires (run r11: repair on nets without parasitics was optimistic), and the third also buffers
-# long connections on the paths that still fail (run r12).
+# once its new nets had wires (run r11: repair on nets without parasitics was optimistic). Rounds 3 and 4 also buffer
+# long connections on the paths that still fail, and round 4 moves port registers clocked far from their group's
+# mean (run r12).
 # The detailed route of an ECO takes the whole die in its first pass, so it runs on twelve threads, pinned.
 ECO_CORES ?= 12
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/wfe/eco
@@ -65,13 +66,11 @@ eco1: final
 eco2: eco1
 	$(call eco_round,eco1,eco2,0,0)
 
-eco: eco2
-	$(call eco_round,eco2,eco,1,0)
+eco3: eco2
+	$(call eco_round,eco2,eco3,1,0)
 
-# a fourth round that moves port registers clocked far from their group's mean, on trial: in r12 it brought the
-# worst from 111 to 84 ps over the mean (limit 47.05) and cost 7.9 ps of hold, so the signed-off layout leaves it out
-eco-port-trial: eco
-	$(call eco_round,eco,eco4,1,1)
+eco: eco3
+	$(call eco_round,eco3,eco,1,1)
 
 PYTHON_EXE ?= python3
 PICTURE_TITLE ?= wfe, routed

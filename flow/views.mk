@@ -1,5 +1,5 @@
 # hand-off views of both revisions, each from its own routed database
-WFE_BASE_VARIANT ?= base
+WFE_BASE_VARIANT ?= eco
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 

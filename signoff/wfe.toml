@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/flow/results/asap7/wfe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wfe/base/6_final.odb"
-gds = "build/flow/results/asap7/wfe/base/6_final.gds"
+odb = "build/flow/results/asap7/wfe/eco/6_final.odb"
+gds = "build/flow/results/asap7/wfe/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

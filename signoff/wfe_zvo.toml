@@ -3,9 +3,10 @@ design = "build/zvo/src/design.json"
 # the tools get twice their usual time on 57,000 cells and the hold buffers
 patience = 2
 
-# the routed base database that the ECO starts from, as ZVO_START in eco/eco.mk
+# the routed base database after its post-route ECO, which the zero-value omission ECO starts from (ZVO_START in
+# eco/eco.mk)
 [vars]
-eco_start = "build/flow/results/asap7/wfe/base/6_final.odb"
+eco_start = "build/flow/results/asap7/wfe/eco/6_final.odb"
 
 [files]
 synth = "build/flow/results/asap7/wfe/zvo/1_2_yosys.v"
@@ -95,3 +96,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched after placement"
+
+# hand-off abstract and timing models, as make views writes them
+[[rebuilt]]
+committed = "views/wfe_zvo/wfe.lef"
+built = "build/views/wfe_zvo/wfe.lef"
+
+[[rebuilt]]
+committed = "views/wfe_zvo/wfe_*.lib"
+built = "build/views/wfe_zvo/wfe_*.lib"

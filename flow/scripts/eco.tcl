@@ -117,13 +117,4 @@ utl::info FLW 971 "[llength $changed_cells] cells new, resized or moved, [dict s
   neighbours, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
-eco_clear_ndr
-eco_route $::env(REPORTS_DIR)/6_eco_drc.rpt
-eco_route_close
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# the final report extracts the repaired layout in a session of its own
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_route_finish $::env(REPORTS_DIR)/6_eco_drc.rpt

@@ -6,8 +6,10 @@
 # Here each port register of clk more than limit_ps from the mean at the slow corner moves to the leaf, within reach_um
 # and under the same gate, whose registers are clocked nearest the mean and within limit_ps of it. A register never changes gate: the leaf's
 # root (the first driver above it that is not a buffer) must be its own. A late register of a gated tree with no such
-# leaf gets a leaf buffer of its own on the gate's output net, half way between the gate and the register, which
-# skips the gated tree's buffers (two stages, 112 ps at SS for part_data[7] in r12's third round).
+# leaf gets a strong leaf buffer of its own on the gate's output net, beside the gate, which skips the gated tree's
+# buffers (two stages, 112 ps at SS for part_data[7] in r12's third round). In r12's first try the buffer was a BUFx4
+# half way to the register: the gate then drove that half of the wire, every register behind it came later, and hold
+# failed by 7.9 ps, while part_data[7] stayed 84 ps over the mean.
 #
 # move_port_registers returns the clock nets whose pins changed.
 
@@ -23,7 +25,7 @@ proc eco_buffer_root {net} {
 
 proc move_port_registers {block limit_ps reach_um} {
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
-  set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
   # Arrivals are read only after a timing update: a pin's arrival asked of a graph that the last edit left without
   # one crashed the timer (signal 11).
@@ -89,7 +91,7 @@ proc move_port_registers {block limit_ps reach_um} {
       set tap [odb::dbInst_create $block $tap_master "[$inst getName]_port_clock_buffer"]
       [$tap findITerm A] connect $root_net
       [$tap findITerm Y] connect $best
-      $tap setLocation [expr {($gx + $x) / 2}] [expr {($gy + $y) / 2}]
+      $tap setLocation $gx $gy
       $tap setPlacementStatus PLACED
       dict set changed [$root_net getName] $root_net
       set how "a leaf buffer of its own on the gate's net [$root_net getName]"

@@ -1,5 +1,5 @@
 # Detailed routing of an ECO on a routed database, shared by the post-route ECO (eco.tcl) and the wfe_zvo ECO
-# (eco_zvo_route.tcl).
+# (eco_zvo.tcl), each in the session of its incremental global route.
 #
 # eco_route_open FILE   names of the nets whose wires are destroyed go to FILE
 # eco_destroy NET       destroys the net's wires
@@ -105,4 +105,17 @@ proc eco_route {report} {
     utl::info FLW 974 "$markers markers left: $count nets in them are routed again"
     eco_route_once $report
   }
+}
+
+# the end of an ECO session: the route, fill, supply connections, and the database for the final report, which
+# extracts the layout and times it in a session of its own
+proc eco_route_finish {drc_report} {
+  eco_clear_ndr
+  eco_route $drc_report
+  eco_route_close
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }

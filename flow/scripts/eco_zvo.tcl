@@ -200,54 +200,50 @@ while {$grown} {
   }
 }
 
-# those cells must feed nothing but the register, since their data input changes
-dict for {name cell} $on_path {
-  foreach iterm [$cell getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {$load eq $iterm} continue
-      set load_cell [$load getInst]
-      if {$load_cell eq $enable} continue
-      if {![dict exists $on_path [$load_cell getName]]} {
-        utl::error FLW 987 "$name in the write logic of u_regs.enable also drives [$load_cell getName]"
+# The write logic is copied twice, once for CTRL.enable with the refusal on its data input and once for the new
+# register. The original cells stay as they are: a cell of them may feed other logic as well (on r12's base layout
+# one of them also drove _079459_), and the frozen placement counts a removed cell as a change. The one that drove
+# CTRL.enable's D is then read by nothing.
+proc copy_write_logic {on_path enable_leaf_pins data_leaves own_n data_net prefix} {
+  set copies [dict create]
+  set index 0
+  dict for {name cell} $on_path {
+    set copy [add_cell [[$cell getMaster] getName] ${prefix}_$index]
+    set output [odb::dbNet_create $::block ${prefix}_${index}_out]
+    [pin $copy Y] connect $output
+    dict set copies $name [list $copy $output]
+    incr index
+  }
+  dict for {name cell} $on_path {
+    set copy [lindex [dict get $copies $name] 0]
+    foreach input [$cell getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set net [$input getNet]
+      set from [driver $net]
+      if {[lsearch -exact $enable_leaf_pins $input] >= 0} {
+        set net $own_n
+      } elseif {[lsearch -exact $data_leaves $input] >= 0} {
+        set net $data_net
+      } elseif {$from ne "NULL" && [dict exists $copies [[$from getInst] getName]]} {
+        set net [lindex [dict get $copies [[$from getInst] getName]] 1]
       }
+      [pin $copy [[$input getMTerm] getName]] connect $net
     }
   }
-}
-foreach leaf $data_leaves {
-  $leaf disconnect
-  $leaf connect $enable_data
+  return $copies
 }
 
 # CTRL bit 1: a copy of the write logic of CTRL.enable, on bit 1 of the frame and on the new register
 set omit_data [gate AO22x1_ASAP7_75t_SL zvo_ctrl_omit_data [list \
   A1 $refused A2 $omit_zero_n B1 $refused_n B2 [qn u_regs.frame_data\[1\]]]]
-set copies [dict create]
-set index 0
-dict for {name cell} $on_path {
-  set copy [add_cell [[$cell getMaster] getName] zvo_omit_zero_write_$index]
-  set output [odb::dbNet_create $block zvo_omit_zero_write_${index}_out]
-  [pin $copy Y] connect $output
-  dict set copies $name [list $copy $output]
-  incr index
-}
-dict for {name cell} $on_path {
-  set copy [lindex [dict get $copies $name] 0]
-  foreach input [$cell getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-    set net [$input getNet]
-    set from [driver $net]
-    if {[lsearch -exact $enable_leaf_pins $input] >= 0} {
-      set net $omit_zero_n
-    } elseif {$net eq $enable_data} {
-      set net $omit_data
-    } elseif {$from ne "NULL" && [dict exists $copies [[$from getInst] getName]]} {
-      set net [lindex [dict get $copies [[$from getInst] getName]] 1]
-    }
-    [pin $copy [[$input getMTerm] getName]] connect $net
-  }
-}
 set enable_d [driver [[pin $enable D] getNet]]
+set enable_copies [copy_write_logic $on_path $enable_leaf_pins $data_leaves $enable_n $enable_data zvo_enable_write]
+set copies [copy_write_logic $on_path $enable_leaf_pins $data_leaves $omit_zero_n $omit_data zvo_omit_zero_write]
+# the old D net keeps only its driver, and its wire, which still reaches the D pin, goes
+set old_enable_d [[pin $enable D] getNet]
+[pin $enable D] disconnect
+[pin $enable D] connect [lindex [dict get $enable_copies [[$enable_d getInst] getName]] 1]
+if {[$old_enable_d getWire] ne "NULL"} { odb::dbWire_destroy [$old_enable_d getWire] }
 [pin $omit_zero D] connect [lindex [dict get $copies [[$enable_d getInst] getName]] 1]
 
 # response: status 2 for a refused write, and bit 1 of a CTRL read
@@ -490,13 +486,20 @@ dict for {name net} $changed {
 utl::info FLW 990 "$added cells added, $moved moved, [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_zvo_congestion.rpt
 
-# the touched endpoints for the timing report after routing
-set endpoint_file [open $::env(RESULTS_DIR)/6_eco_zvo_endpoints.txt w]
-foreach sta_pin $endpoint_pins {
-  puts $endpoint_file [get_full_name $sta_pin]
-}
-close $endpoint_file
+# The router runs in this session, after the incremental global route, as in the post-route ECO (eco_route.tcl).
+# Routed in a session of its own from the written database (r12's first wfe_zvo layout), the wires held short-edged
+# M2 segments that the GDS writer joined away, so 13 shapes of the database were missing from the GDS and lvs
+# failed; the post-route ECO, routed in its own session, had none.
+source $::env(WFE_SCRIPTS)/eco_route.tcl
+eco_route_open $::env(REPORTS_DIR)/6_eco_zvo_rerouted.txt
+eco_clear_ndr
+eco_route $::env(REPORTS_DIR)/6_eco_zvo_drc.rpt
+eco_route_close
 
-# The router runs in a session of its own, which then holds no timing data and no global routes.
-orfs_write_db $::env(RESULTS_DIR)/6_eco_zvo.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_eco_zvo.sdc
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# the final report extracts the layout and times it in a session of its own
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
