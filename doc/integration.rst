@@ -35,9 +35,9 @@ no phase relation between the two clocks in ``func``. Every input, the clocks in
 clock pin.
 
 The insertion delay below is measured from an ideal edge at the clock pin, without a pin driver and without
-derates, in the sessions that write the timing models from the r11 database. It is the delay that the models
-carry in their arcs. The latest clock pin of ``clk`` is an aligner window-entry flop, on the slow gated leaves that
-run r11 records as open.
+derates, in the sessions that write the timing models from the database of run r12 (the base layout after its
+post-route ECO). It is the delay that the models carry in their arcs. The latest clock pin of ``clk`` is an aligner
+window-entry flop at SS and a record buffer macro at TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -49,24 +49,28 @@ run r11 records as open.
      - ``ring_clk``, mean (ps)
      - ``ring_clk``, earliest to latest pin (ps)
    * - SS
-     - 290.4
-     - 218.2 to 431.0
-     - 100.9
-     - 94.0 to 107.2
+     - 293.3
+     - 218.7 to 409.4
+     - 101.1
+     - 94.2 to 107.7
    * - TT
-     - 222.7
-     - 171.0 to 333.3
-     - 76.8
-     - 72.0 to 81.5
+     - 224.5
+     - 171.3 to 309.5
+     - 77.0
+     - 72.0 to 81.9
    * - FF
-     - 184.3
-     - 144.0 to 277.5
-     - 63.1
-     - 59.4 to 66.7
+     - 185.5
+     - 144.1 to 259.7
+     - 63.2
+     - 59.4 to 67.0
+
+The views of ``wfe_zvo``, written the same way from its ECO database, differ by less than 1 ps: ``clk`` means 293.6,
+224.7 and 185.6 ps at SS, TT and FF (218.8 to 409.5, 171.3 to 309.9 and 144.2 to 260.0 ps from earliest to latest
+pin), and ``ring_clk`` as above. The ECO adds one flop on an existing leaf of ``clk`` and moves no clock cell.
 
 The top balances its own stream and ring registers against the mean arrival of the corner that it times. With
 the driver and the 5% derate of the block's SDC, the figures of r07 were 249.9 to 438.0 ps for ``clk`` at SS; those
-of r11 were not read out.
+of r11 and r12 were not read out.
 
 Resets
 ======
@@ -244,7 +248,8 @@ period with the output delay of the port counted in it.
 
 The worst port slack of the r07 sign-off in ``func``, with the budgets above, 5% derates and extracted
 parasitics, is given below. The one miss of r07, hold at ``scan_in[0]``, was one of its 28 hold misses. In the r11
-sign-off the only port miss is hold at ``scan_in[6]``, by 1.8 ps at FF.
+sign-off the only port miss was hold at ``scan_in[6]``, by 1.8 ps at FF; in the r12 sign-off no port misses setup or
+hold. The table was not read out again for r12.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +284,8 @@ sign-off the only port miss is hold at ``scan_in[6]``, by 1.8 ps at FF.
      - 36.5
 
 The timing models give the same ports as seen from the clock pin. The table gives the largest setup and hold
-constraint of each group and the range of clock-to-output delays, at 10 fF on ``m_axis_*`` and 4 fF elsewhere.
+constraint of each group and the range of clock-to-output delays, at 10 fF on ``m_axis_*`` and 4 fF elsewhere, as
+read from the models of r11; those of r12 were not read out.
 Negative figures mean that the data may change after the clock edge at the pin.
 
 .. list-table::
@@ -373,15 +379,16 @@ customer's host library has not yet approved the mode, so both revisions are del
 while CTRL.enable is 0 and STATUS.idle is 1: CTRL written 0x0002 reads back 0x0002 on ``wfe_zvo`` and 0x0000 on
 ``wfe``.
 
-Neither revision has passed sign-off yet. The committed views of ``wfe`` are built from the r11 database. Those of
-``wfe_zvo`` wait for its ECO database.
+The committed views of ``wfe`` are built from the r12 database, those of ``wfe_zvo`` from its ECO on that database.
+Neither revision has passed sign-off; the open items are listed in the README.
 
 Views
 =====
 
 ``make views`` builds the views of each revision from its routed database, ``build/views/wfe`` from the base flow
 and ``build/views/wfe_zvo`` from the ECO of ``wfe_zvo``, and runs the flow or the ECO first when that database is
-missing. ``WFE_BASE_VARIANT`` names the flow variant whose database is the base revision (``base`` unless set).
+missing. ``WFE_BASE_VARIANT`` names the flow variant whose database is the base revision (``eco``, the last round of
+the post-route ECO, unless set).
 Each folder holds the files below.
 
 .. list-table::
@@ -439,7 +446,7 @@ library is named after the revision and corner (``wfe_SS``, ``wfe_zvo_SS``), and
 The abstracts and models are committed under ``views/wfe`` and ``views/wfe_zvo``, each beginning with a comment
 that names its generator. ``make views-update`` copies the built ones there, and sign-off compares the committed
 copies with a fresh build (Liberty figures within 1% or 0.5 ps). The views of ``wfe`` built twice from the r07
-database were the same to the byte. Those committed now come from r11.
+database were the same to the byte. Those committed now come from r12.
 
 What the views leave out
 ------------------------

@@ -117,5 +117,15 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - 0 on the base layout, 580 after the ECO
      - 72,699 cells, 52.9% of the core
 
+   * - r12_eco_rounds
+     - 3dcfd9d (RTL), 9364159 (flow)
+     - post-route ECO in rounds on r11's layout, GDS, full sign-off in both modes
+     - +4.7 (r11: -21.8)
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 72,853 cells, 52.9% of the core
+
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It is written by ``signoff run
 signoff/wfe.toml --record`` and read by the command's ``record`` check.

@@ -5,16 +5,16 @@ wfe,bench_narrow_1_records_per_100_cycles,100
 wfe,bench_narrow_3_records_per_100_cycles,100
 wfe,bench_steady_end_ns,6920.1
 wfe,bench_steady_start_ns,2631
-wfe,cell_area_um2,9517.01
+wfe,cell_area_um2,9531.53
 wfe,core_area_um2,33268.4
 wfe,die_area_um2,34906.7
 wfe,excepted_endpoints,190
 wfe,exceptions,11
-wfe,hold_slack_ns,-0.001782
+wfe,hold_slack_ns,0.001792
 wfe,max_delays_ns,0.941
 wfe,period_ns,0.941
-wfe,power_mw,110.659
-wfe,setup_slack_ns,-0.02182
+wfe,power_mw,110.647
+wfe,setup_slack_ns,0.004703
 wfe,synth_cells,58123
 wfe,timed_endpoints,40608
-wfe,wire_length_um,612456
+wfe,wire_length_um,608959

@@ -10,58 +10,57 @@ base revision `wfe`, and `wfe_zvo`, which adds zero-value omission (CTRL bit 1) 
 
 ![placed and routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed base revision (run r11), drawn by `make layout-picture`: the die outline, the twelve macros
-as labelled white boxes (column banks 0 to 7 on the west side, record buffer 0 to 3 against the north edge), the M6
-and M7 supply straps in light grey, and the standard cells filled by unit: ingest with the write rotator blue, row
-reader with the read rotator orange, lanes green, packer red, length tracker purple, record-buffer logic olive,
-aligner cyan, output slice pink, ring and registers brown, clock tree black, other buffers grey. A cell without its
-unit's name takes the unit of the cells it connects to, so the colours are an approximation at unit boundaries.
+The picture is the routed base revision after its post-route ECO (run r12), drawn by `make layout-picture`: the die
+outline, the twelve macros as labelled white boxes (column banks 0 to 7 on the west side, record buffer 0 to 3
+against the north edge), the M6 and M7 supply straps in light grey, and the standard cells filled by unit: ingest
+with the write rotator blue, row reader with the read rotator orange, lanes green, packer red, length tracker purple,
+record-buffer logic olive, aligner cyan, output slice pink, ring and registers brown, clock tree black, other buffers
+grey. A cell without its unit's name takes the unit of the cells it connects to, so the colours are an approximation
+at unit boundaries.
 
 ## Targets and results
 
-Figures come from run r11 (RTL of commit 3dcfd9d, flow of the same commit) and its sign-off runs, unless the row
-names another run (records in [runs/](runs/index.rst)). The macros have typical views only, so every timing, power
-and IR-drop figure that includes them is an estimate.
+Figures of the base revision come from run r12 (the layout of r11, RTL of commit 3dcfd9d, after the four rounds of
+the post-route ECO; flow and ECO scripts of commit 9364159) and its recorded sign-off run, unless the
+row names another run (records in [runs/](runs/index.rst)). The macros have typical views only, so every timing,
+power and IR-drop figure that includes them is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock `clk` at SS, 0.63 V, 100 C, OCV 5% | 941 ps, setup slack >= 0 | -21.8 ps, 34 endpoints (r07: -78.5 ps); global route +14.2 ps | r11 |
-| hold at FF, 8 ps uncertainty | >= 0 | -1.8 ps, 2 scan-input endpoints (r07: -6.8 ps, 28) | r11 |
-| shift mode at 100 MHz | slack >= 0 | setup met, the same 2 hold misses | r11 |
-| slew | 320 ps | 14 pins over, worst 401.5 ps | r11 |
-| clock-pin slew at TT | 60 ps | 262.4 ps, 315 pins over (aligner entry flops; r07: 55.7 ps) | r11 |
-| port-register clock skew | 47.05 ps | 62.2 ps, 4 of 833 registers over (r07: 40.9 ps) | r11 |
-| field rate of the sustained workload | >= 95% | 100% | bench `test=workload`, r11 sign-off |
+| clock `clk` at SS, 0.63 V, 100 C, OCV 5% | 941 ps, setup slack >= 0 | +4.7 ps (r11: -21.8 ps) | r12 |
+| hold at FF, 8 ps uncertainty | >= 0 | +1.8 ps (r11: -1.8 ps) | r12 |
+| shift mode at 100 MHz | slack >= 0 | setup +771.6 ps, hold +1.8 ps | r12 |
+| slew | 320 ps | no pin over (r11: 14) | r12 |
+| clock-pin slew at TT | 60 ps | 40.8 ps (r11: 262.4 ps) | r12 |
+| port-register clock skew | 47.05 ps | **54.2 ps at SS, 1 of 833 registers over** (met at TT and FF; r11: 62.2 ps) | r12 |
+| field rate of the sustained workload | >= 95% | 100% | bench `test=workload`, r12 sign-off |
 | first-byte latency | <= 11 cycles | 11 at LANES 3 and 4, 10 at LANES 5 and 6, so no margin at the built LANES 4 | `make latency` |
-| outline | rectangle 1.6 : 1, die <= 35,000 um2 | core 230.742 x 144.180 um, die 34,907 um2, fixed since RTL freeze | r11 |
-| starting utilisation | 48% at RTL freeze | 48.3% at the floorplan, 52.9% routed | r11 |
-| SLVT share | <= 25% | 11.7% of 72,699 cells | r11 |
-| static IR drop | <= 3% per rail | 1.60% VDD, 1.27% VSS (estimates) | r11 |
-| signal layers | M1 to M7 | M2 to M7, no router or DRC marker | r11 |
-| scan and clock gating | 8 chains, gating throughout | 8 chains, shift simulation passes (9,347 flops); 88 clock gates | r11 |
-| RTL match | every register proved | 9,715 of 9,719 registers proved, 4 on 64 random runs without a difference; 1,724 of 1,724 macro inputs | r11 |
-| cell count | estimate 47,000; planned size 58,000 at LANES 4 (specification) | 58,123 synthesized, 72,699 placed and routed | r11 |
+| outline | rectangle 1.6 : 1, die <= 35,000 um2 | core 230.742 x 144.180 um, die 34,907 um2, fixed since RTL freeze | r12 |
+| starting utilisation | 48% at RTL freeze | 48.3% at the floorplan, 52.9% routed | r11, r12 |
+| SLVT share | <= 25% | 11.8% of 72,853 cells | r12 |
+| static IR drop | <= 3% per rail | 1.60% (estimate) | r12 |
+| signal layers | M1 to M7 | M2 to M7, no router or DRC marker | r12 |
+| scan and clock gating | 8 chains, gating throughout | 8 chains, shift simulation passes; 88 clock gates | r12 |
+| RTL match | every register proved | every register and macro input proved but 4 of 31,169 compare points, which rest on 20,000 random cycles | r12 |
+| cell count | estimate 47,000; planned size 58,000 at LANES 4 (specification) | 58,123 synthesized, 72,853 placed and routed | r12 |
 
 ## Status
 
-Run r11 (commit 3dcfd9d) is the best routed base layout, and one whole sign-off run in both modes was made on it
-(recorded in `runs/signoff.csv`). Setup, hold, slew, clock-pin slew and port-register skew fail, and every miss stands
-in `signoff/pending` with its figure. **The design is not signed off.**
+The base revision's layout of run r12 passes every check of the sign-off command but one: the clock skew of one
+port register, `u_length.held[52]` behind `scan_in[6]`, 54.2 ps against 47.05 ps at SS. **The design is not signed
+off.** The recorded run is named in the sign-off section below.
 
 Closed: the specification and reference model, the RTL at full size, the self-checking testbench (coverage 100% of
-lines and 98.9% of branches, mutants caught, passing on the synthesised and final netlists), the RTL match (the
-synthesis hook keeps the registers that the RTL duplicates on purpose, and the descriptor table's names), the
-constraints of both modes, the flow with its own floorplan, grid, scan, clock-tree and repair hooks, routing without
-markers, LVS and DRC, IR drop, the post-route repair as a scripted stage with incremental routing, the hand-off views
-of the base revision, and the project's own sign-off scripts (scan shift, four-state x-propagation, SLVT share,
-utilisation and clock figures, latency), each shown to fail on a bad input. The 11-cycle latency is met with no cycle
-to spare at `LANES` 4.
+lines and 98.9% of branches, mutants caught, passing on the synthesised and final netlists), the RTL match, the
+constraints of both modes, the flow with its own floorplan, grid, scan, clock-tree and repair hooks, the post-route
+ECO as a scripted stage in four rounds (clock leaves split by side of the record buffer macros, long connections
+buffered, port registers moved to leaves nearer the mean, incremental routing to no marker), setup, hold, slew and clock-pin slew in both modes at every corner,
+routing, LVS and DRC, IR drop, the hand-off views of the base revision, and the project's own sign-off scripts (scan
+shift, four-state x-propagation, SLVT share, utilisation and clock figures, latency), each shown to fail on a bad
+input. The 11-cycle latency is met with no cycle to spare at `LANES` 4.
 
-Open: setup on the aligner's data stage into the output slice (-21.8 ps); two scan-input hold misses (-1.8 ps); 14
-slew misses; the clock-pin slew and port skew that the split aligner entry gates brought in r11, whose fix (one gate
-per entry, or gated nets clustered by diameter) needs a new base run; the post-route ECO, which repairs on the
-extracted parasitics but whose incremental route left 580 markers and whose buffers were judged without wire
-parasitics (r11), so `make signoff` does not run it yet.
+Open: the port-register clock skew above (four attempts in runs r11 and r12, in `signoff/pending` with its figure
+and the next step: the round's list of port registers left out those behind `scan_in`, which sign-off counts).
 
 RTL freeze is declared at commit 590bd28. Later RTL changes, each with its reason in runs r07 and r11, keep every
 port cycle-exact (the port trace replays unchanged): the aligner's entry gates and shift-select copies, and
@@ -73,16 +72,22 @@ Zero-value omission (CTRL bit 1) is specified in the specification and the inter
 to Z7 in the design review), and built as patches in `eco/` that `make zvo-sources` applies to a copy of the frozen
 sources. Its bench passes with the bit clear (every base run reproduces the base results) and set (omission runs,
 random zero densities with stalls, the sustained workload with zeros at a field rate of 100%), with coverage 100% of
-lines and 98.9% of branches and every mutant caught. Its layout is not built yet: the ECO script on the routed base database (one flop on the leaf of
-CTRL.enable and in a 1,150-flop chain, the zero tests as new cells, other cells locked) was tried on the layout of
-r07, where it added 102 cells and moved none and `equiv` proved every register, but its routing has not finished,
-so the `wfe_zvo` sign-off, its views and `signoff run --release` are open.
+lines and 98.9% of branches and every mutant caught.
+
+Its layout is the ECO of `make zvo` on the base revision's final database of run r12: the new CTRL bit joins the
+ungated leaf of CTRL.enable and scan chain 4, the write logic of CTRL.enable is copied for the new bit, the zero
+tests of the lane lengths are new cells in free sites, and no cell of the base layout moves (105 cells added, 0
+moved; goal at most 250). Routed and extracted in the ECO's session (19.4 minutes), it keeps the base revision's
+slack: setup +4.7 ps and hold +1.8 ps in the flow's report, and the changed paths meet setup by 47 ps or more.
+Its sign-off is described under Release 1.0.
 
 ## Release 1.0
 
-Release 1.0 is not cut. It needs both revisions signed off from a clean `make signoff`, and the base
-revision's clock-pin slew, port skew, setup, hold and slew misses and the layout of `wfe_zvo` are open (see Status).
-The figures of this README come from commit 3dcfd9d (run r11).
+Release 1.0 is not cut: it needs `signoff run --release` to pass on both revisions, and the base revision's
+port-register skew (54.2 ps against 47.05 ps at SS, one register) is open in both, since the `wfe_zvo` ECO leaves
+the base clock tree as it is. `make signoff` from a clean checkout builds both revisions to GDS with their views and
+runs the sign-off command and the own scripts on each; the figures of this README come from commit 9364159 (run r12),
+and the sign-off verdicts of both revisions are given in its run record (runs r12).
 
 ## Use
 
@@ -95,11 +100,11 @@ Verilator 5, Icarus Verilog, Yosys with its built-in `read_slang`, OpenROAD and 
 | `make ci` | the test command: lint, model self-test, unit tests, port trace, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make test` | the sign-off command on the sources alone |
 | `make latency` | first-byte latency at every lane count |
-| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stage by stage into `build/flow`, then the post-route repair (flow variant `eco`) |
+| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stage by stage into `build/flow`, then the post-route ECO in four rounds (flow variants `eco1`, `eco2`, `eco3`, and `eco`, the final base layout) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions into `build/views`; `make views-update` copies the LEF and Liberty into `views/` |
 | `make zvo-sources`, `make zvo-test`, `make zvo` | the revision `wfe_zvo`: patched sources, its bench under the sign-off command, its layout by ECO |
 | `make layout-picture` | the picture above, from the final database |
-| `make signoff` | the layout from a clean checkout to GDS through the ECO and views, the full sign-off, then the own scripts and their bad cases |
+| `make signoff` | both revisions from a clean checkout to GDS (the base flow, its ECO, the `wfe_zvo` ECO) with their views, the sign-off command on each, then the own scripts on each and their bad cases |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
