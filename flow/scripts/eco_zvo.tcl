@@ -492,14 +492,4 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_
 # failed; the post-route ECO, routed in its own session, had none.
 source $::env(WFE_SCRIPTS)/eco_route.tcl
 eco_route_open $::env(REPORTS_DIR)/6_eco_zvo_rerouted.txt
-eco_clear_ndr
-eco_route $::env(REPORTS_DIR)/6_eco_zvo_drc.rpt
-eco_route_close
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# the final report extracts the layout and times it in a session of its own
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_route_finish $::env(REPORTS_DIR)/6_eco_zvo_drc.rpt

@@ -77,9 +77,8 @@ lines and 98.9% of branches and every mutant caught.
 Its layout is the ECO of `make zvo` on the base revision's final database of run r12: the new CTRL bit joins the
 ungated leaf of CTRL.enable and scan chain 4, the write logic of CTRL.enable is copied for the new bit, the zero
 tests of the lane lengths are new cells in free sites, and no cell of the base layout moves (105 cells added, 0
-moved; goal at most 250). Routed and extracted in the ECO's session (19.4 minutes), it keeps the base revision's
-slack: setup +4.7 ps and hold +1.8 ps in the flow's report, and the changed paths meet setup by 47 ps or more.
-Its sign-off is described under Release 1.0.
+moved; goal at most 250). It is routed to no router marker in the ECO's own session, and the final report reads
+the base revision's slack on it: setup +4.7 ps and hold +1.8 ps. Its sign-off is described under Release 1.0.
 
 ## Release 1.0
 
