@@ -119,7 +119,8 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
 
    * - r12_eco_rounds
      - 3dcfd9d (RTL), 9364159 (flow)
-     - post-route ECO in rounds on r11's layout, GDS, full sign-off in both modes
+     - post-route ECO in rounds on r11's layout, GDS, full sign-off in both modes; the wfe_zvo ECO on it, views and
+       sign-off of both revisions
      - +4.7 (r11: -21.8)
      - 0
      - +1.8

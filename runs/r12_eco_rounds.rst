@@ -308,3 +308,28 @@ The router of that session had left M2 segments a few nanometres long with no ex
 in the session of its incremental global route, left none, and its lvs passed. The wfe_zvo ECO now routes in its own
 session the same way, and the route script of its own was removed. A first attempt of this layout, before the base
 ECO's round 4, was stopped by the machine's memory limit while a base ECO round routed at the same time.
+
+Second layout: routed in the ECO session
+----------------------------------------
+
+The second layout ran the same edits and routed them in the ECO's session (``make zvo``, twelve router threads): no
+router marker, no warning from the GDS writer, and the final report read setup +4.7 ps and hold +1.8 ps, the base
+revision's figures. Views were built from it (``make views-wfe_zvo views-update-wfe_zvo``), the configuration got
+its ``[[rebuilt]]`` entries, and the recorded run (``signoff run signoff/wfe_zvo.toml --record``) ended::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  clocks       15 of 16 items passed
+        fail port_skew/func/SS/clk: 0.05404 ns (at most 0.04705), u_length.held[52]$_SDFF_PP0_/CLK at 0.4066,
+          mean 0.3525; 1 of 833 port registers over
+    PASS  goals        3 of 3 items passed
+    SIGNOFF OPEN wfe_zvo (not signed off): 29 passed; open: clocks; not applicable: antenna, levels, faults, record
+
+Its figures: 58,180 synthesized cells, 105 ECO cells (goal at most 250), setup +4.7 ps, hold +1.8 ps, 112.7 mW at TT
+(estimate), the bench's field rate 100% with the bit clear and set. The own scripts on its database passed: scan shift
+through 8 chains of 9,348 flops (the changed chain included), x-propagation (the RTL half on the base RTL, the
+netlist half on the revision's netlist), SLVT 11.7% of 72,958 cells, floorplan figures.
+
+Not run: ``make signoff`` from an empty build folder end to end; its parts were run as described above, stage by
+stage, with the ECO rounds reusing r11's routed database. ``signoff run --release`` was not run on either revision,
+since the port-skew row stands in both.

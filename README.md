@@ -82,11 +82,16 @@ the base revision's slack on it: setup +4.7 ps and hold +1.8 ps. Its sign-off is
 
 ## Release 1.0
 
-Release 1.0 is not cut: it needs `signoff run --release` to pass on both revisions, and the base revision's
-port-register skew (54.2 ps against 47.05 ps at SS, one register) is open in both, since the `wfe_zvo` ECO leaves
-the base clock tree as it is. `make signoff` from a clean checkout builds both revisions to GDS with their views and
-runs the sign-off command and the own scripts on each; the figures of this README come from commit 9364159 (run r12),
-and the sign-off verdicts of both revisions are given in its run record (runs r12).
+Release 1.0 is not cut: `signoff run --release` cannot pass on either revision while the base revision's port-register
+skew (54.2 ps against 47.05 ps at SS, one register) stands in `signoff/pending`, and the `wfe_zvo` ECO leaves the base
+clock tree as it is. The recorded sign-off runs of run r12 ended:
+
+    SIGNOFF OPEN wfe (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF OPEN wfe_zvo (not signed off): 29 passed; open: clocks; not applicable: antenna, levels, faults, record
+
+`make signoff` from a clean checkout builds both revisions to GDS with their views and runs the sign-off command and
+the own scripts on each; in this round its parts were run stage by stage on r11's routed database (runs r12). The
+figures of this README come from commit 9364159 (run r12).
 
 ## Use
 
