@@ -659,9 +659,10 @@ its pin edges, the even macro in MY on the west and the odd macro in R0 on the e
   wide. Pair 0 lies to the west, 5.4 um from pair 1, so the buffer is 2 × 47.48 + 5.4 = 100.36 um by 84.00 um. It
   is flush with the north edge of the core and ends 15.12 um from its east edge.
 
-The port registers of each pair are placed in its channel. Seven soft placement blockages cover the gaps between
-macros that no pin edge faces (between the two bank pairs of each row, in line with each bank between the two bank
-rows, and between the buffer pairs), so that only buffers are placed there.
+The port registers of each pair are placed in its channel. Six soft placement blockages cover the gaps between banks
+that no pin edge faces (between the two bank pairs of each row, and in line with each bank between the two bank
+rows), so that only buffers are placed there. The gap between the buffer pairs, 5.4 um wide and closed at the north
+edge, takes a hard placement blockage: no cell is placed in it.
 
 Regions
 -------

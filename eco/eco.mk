@@ -37,7 +37,9 @@ zvo-unit-lane: zvo-sources
 
 # the revision's netlist, in the flow variant zvo that its sign-off configuration reads
 zvo-synth: zvo-sources
-	$(ORFS) FLOW_VARIANT=zvo VERILOG_FILES="$(ZVO_RTL)" synth
+	$(STAGE) zvo-synth --inputs $(ZVO_SOURCES)/rtl $(ZVO_SOURCES)/design.json flow/config.mk constraints \
+		flow/scripts/synth_keep.tcl --outputs '$(ZVO_RESULTS)/1_*' \
+		-- $(ORFS) FLOW_VARIANT=zvo VERILOG_FILES="$(ZVO_RTL)" synth
 
 # cells that the change adds, from the two changed modules synthesized alone, base and revision alike
 # A flat resynthesis moves thousands of cells elsewhere in ABC, so it cannot show the size of the change.
@@ -69,12 +71,15 @@ ZVO_START ?= $(FLOW_WORK)/results/asap7/wfe/eco/6_final.odb
 ZVO_CHAINS ?= $(FLOW_WORK)/reports/asap7/wfe/base/scan_chains.txt
 ZVO_RESULTS = $(FLOW_WORK)/results/asap7/wfe/zvo
 
-.PHONY: zvo
+.PHONY: zvo zvo-layout
 
-$(FLOW_WORK)/results/asap7/wfe/eco/6_final.odb:
-	$(MAKE) eco
+# a stage (flow/scripts/stage.py) after the final base layout and the revision's synthesis
+zvo: zvo-synth eco
+	$(STAGE) zvo --after eco zvo-synth --inputs $(addprefix flow/scripts/,eco_zvo.tcl eco_route.tcl final_report.tcl \
+		clock_report.tcl) --outputs '$(ZVO_RESULTS)/6_*' $(FLOW_WORK)/logs/asap7/wfe/zvo/6_report.log \
+		-- $(MAKE) --no-print-directory zvo-layout
 
-zvo: zvo-synth $(ZVO_START)
+zvo-layout:
 	cp $(ZVO_START) $(ZVO_RESULTS)/6_start.odb
 	cp $(ZVO_START:.odb=.sdc) $(ZVO_RESULTS)/6_start.sdc
 	$(ECO_ROUND) FLOW_VARIANT=zvo WFE_CHAIN_REPORT=$(abspath $(ZVO_CHAINS)) \

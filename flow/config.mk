@@ -79,6 +79,8 @@ export CAP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+# the tree judged on global-route parasitics (clock pin slew, port registers' skew)
+export POST_GLOBAL_ROUTE_TCL = $(WFE_SCRIPTS)/grt_report.tcl
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
 

@@ -14,63 +14,87 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-congestion cts route final eco1 eco2 eco3 eco layout-picture flow-ci flow-clean
+.PHONY: synth floorplan place place-congestion cts grt route final eco eco-round layout-picture flow-ci flow-clean
+
+# Each stage runs through flow/scripts/stage.py, which keeps it when its inputs' content and the stages before it are
+# unchanged since it last completed, and otherwise removes its results and runs it again. A run stopped part way
+# goes on from the last completed stage when the same target is made again, in this checkout or a new one.
+# flow/config.mk and the constraints are inputs of every stage through synthesis.
+STAGE = python3 flow/scripts/stage.py $(FLOW_WORK)/stamps
+FLOW_BASE = $(FLOW_WORK)/results/asap7/wfe
+FLOW_SCRIPTS = flow/scripts
+STAGE_SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints $(FLOW_SCRIPTS)/synth_keep.tcl
+STAGE_FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,core_size.tcl pins.tcl scan_swap.tcl macros.tcl \
+	check_macros.tcl pdn.tcl check_supply.tcl)
+STAGE_PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+STAGE_CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl clock_report.tcl clock_leaf_split.tcl)
+STAGE_GRT_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,grt_report.tcl clock_report.tcl)
+STAGE_FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,final_report.tcl clock_report.tcl)
+STAGE_ECO_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_leaf_split.tcl eco_port_leaves.tcl eco_long_nets.tcl \
+	eco_route.tcl clock_report.tcl final_report.tcl)
 
 synth:
-	$(ORFS) synth
+	$(STAGE) synth --inputs $(STAGE_SYNTH_INPUTS) --outputs '$(FLOW_RESULTS)/1_*' -- $(ORFS) synth
 
-floorplan:
-	$(ORFS) floorplan
+floorplan: synth
+	$(STAGE) floorplan --after synth --inputs $(STAGE_FLOORPLAN_INPUTS) --outputs '$(FLOW_RESULTS)/2_*' \
+		-- $(ORFS) floorplan
 
-place:
-	$(ORFS) place
+place: floorplan
+	$(STAGE) place --after floorplan --inputs $(STAGE_PLACE_INPUTS) --outputs '$(FLOW_RESULTS)/3_*' -- $(ORFS) place
 
 place-congestion: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion
 
-cts:
-	$(ORFS) cts
+cts: place
+	$(STAGE) cts --after place --inputs $(STAGE_CTS_INPUTS) --outputs '$(FLOW_RESULTS)/4_*' -- $(ORFS) cts
 
-route:
-	$(ORFS) route
+# global route on its own, so that the tree is judged on its parasitics (grt_report.tcl) before the detailed route
+grt: cts
+	$(STAGE) grt --after cts --inputs $(STAGE_GRT_INPUTS) --outputs '$(FLOW_RESULTS)/5_1_*' \
+		-- $(ORFS) 5_1_grt
 
-final:
-	$(ORFS) finish
+route: grt
+	$(STAGE) route --after grt --outputs '$(FLOW_RESULTS)/5_2_*' '$(FLOW_RESULTS)/5_3_*' '$(FLOW_RESULTS)/5_route.*' \
+		-- $(ORFS) route
 
-# post-route ECO in four rounds, each a flow variant of its own: the routed database repaired on its extracted
-# parasitics, its changed nets routed again and the result extracted. Each round repairs what the one before showed
-# once its new nets had wires (run r11: repair on nets without parasitics was optimistic). Rounds 3 and 4 also buffer
-# long connections on the paths that still fail, and round 4 moves port registers clocked far from their group's
-# mean (run r12).
+final: route
+	$(STAGE) final --after route --inputs $(STAGE_FINAL_INPUTS) \
+		--outputs '$(FLOW_RESULTS)/6_*' $(FLOW_LOGS)/6_report.log -- $(ORFS) finish
+
+# Post-route ECO in rounds, each a flow variant of its own: the routed database repaired on its extracted
+# parasitics, its changed nets routed again and the result extracted. A round splits clock leaves over 45 ps of slew,
+# moves port registers clocked far from their group's mean, buffers long connections on failing paths and repairs
+# slew, setup and hold (eco.tcl). Run r12 needed four rounds on r11's layout, whose tree the ECO rebuilt in part;
+# with the tree built whole in its own stage the number is set from the layout. The last round is the variant eco,
+# the final base layout; the ones before it are eco1, eco2 and so on.
 # The detailed route of an ECO takes the whole die in its first pass, so it runs on twelve threads, pinned.
+ECO_ROUNDS ?= 1
 ECO_CORES ?= 12
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/wfe/eco
+ECO_RESULTS = $(FLOW_BASE)/eco
 FINAL_RESULTS = $(ECO_RESULTS)
 ECO_ROUND = $(ORFS) NUM_CORES=$(ECO_CORES)
+ECO_VARIANTS = $(if $(filter 1,$(ECO_ROUNDS)),,$(addprefix eco,$(shell seq 1 $$(($(ECO_ROUNDS) - 1))))) eco
+ECO_CHAIN = base $(ECO_VARIANTS)
 
-# eco_round FROM,TO,LONG_NETS,PORT_LEAVES: one round from variant FROM to variant TO
-define eco_round
-	mkdir -p $(FLOW_WORK)/results/asap7/wfe/$(2)
-	cp $(FLOW_WORK)/results/asap7/wfe/$(1)/6_final.odb $(FLOW_WORK)/results/asap7/wfe/$(2)/6_routed.odb
-	cp $(FLOW_WORK)/results/asap7/wfe/$(1)/6_final.sdc $(FLOW_WORK)/results/asap7/wfe/$(2)/6_routed.sdc
-	cp $(FLOW_WORK)/results/asap7/wfe/$(1)/6_final.spef $(FLOW_WORK)/results/asap7/wfe/$(2)/6_routed.spef
-	$(ECO_ROUND) FLOW_VARIANT=$(2) ECO_LONG_NETS=$(3) ECO_PORT_LEAVES=$(4) run \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(FLOW_WORK)/results/asap7/wfe/$(2)/6_1_fill.sdc $(FLOW_WORK)/results/asap7/wfe/$(2)/6_final.sdc
-	$(ECO_ROUND) FLOW_VARIANT=$(2) do-6_report do-gds
+# one round from variant FROM to variant TO
+eco-round:
+	mkdir -p $(FLOW_BASE)/$(TO)
+	cp $(FLOW_BASE)/$(FROM)/6_final.odb $(FLOW_BASE)/$(TO)/6_routed.odb
+	cp $(FLOW_BASE)/$(FROM)/6_final.sdc $(FLOW_BASE)/$(TO)/6_routed.sdc
+	cp $(FLOW_BASE)/$(FROM)/6_final.spef $(FLOW_BASE)/$(TO)/6_routed.spef
+	$(ECO_ROUND) FLOW_VARIANT=$(TO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(FLOW_BASE)/$(TO)/6_1_fill.sdc $(FLOW_BASE)/$(TO)/6_final.sdc
+	$(ECO_ROUND) FLOW_VARIANT=$(TO) do-6_report do-gds
+
+# eco_target VARIANT,FROM,STAGE_BEFORE
+define eco_target
+$(1): $(3)
+	$$(STAGE) $(1) --after $(3) --inputs $$(STAGE_ECO_INPUTS) \
+		--outputs $$(FLOW_BASE)/$(1) $$(FLOW_WORK)/logs/asap7/wfe/$(1) $$(FLOW_WORK)/reports/asap7/wfe/$(1) \
+		-- $$(MAKE) --no-print-directory eco-round FROM=$(2) TO=$(1)
 endef
-
-eco1: final
-	$(call eco_round,base,eco1,0,0)
-
-eco2: eco1
-	$(call eco_round,eco1,eco2,0,0)
-
-eco3: eco2
-	$(call eco_round,eco2,eco3,1,0)
-
-eco: eco3
-	$(call eco_round,eco3,eco,1,1)
+$(foreach i,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_target,$(word $(i),$(ECO_VARIANTS)),$(word $(i),$(ECO_CHAIN)),$(if $(filter 1,$(i)),final,$(word $(i),$(ECO_CHAIN))))))
 
 PYTHON_EXE ?= python3
 PICTURE_TITLE ?= wfe, routed

@@ -10,24 +10,27 @@ VIEW_SESSION = $(ORFS) FLOW_VARIANT=$(VARIANT) run \
 	FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	WFE_REVISION=$(REVISION) WFE_VIEWS=$(VIEWS)/$(REVISION)
 
-.PHONY: views views-wfe views-wfe_zvo views-update views-update-wfe views-update-wfe_zvo
+.PHONY: views views-wfe views-wfe_zvo views-build views-update views-update-wfe views-update-wfe_zvo
 
 views: views-wfe views-wfe_zvo
 
-views-wfe: REVISION = wfe
-views-wfe: VARIANT = $(WFE_BASE_VARIANT)
-views-wfe: $(FLOW_WORK)/results/asap7/wfe/$(WFE_BASE_VARIANT)/6_final.odb
+# each revision's views are a stage (flow/scripts/stage.py) after its routed database
+STAGE_VIEWS_INPUTS = flow/scripts/views.tcl flow/scripts/views_layout.tcl constraints
 
-views-wfe_zvo: REVISION = wfe_zvo
-views-wfe_zvo: VARIANT = zvo
-views-wfe_zvo: $(FLOW_WORK)/results/asap7/wfe/zvo/6_final.odb
+views-wfe: $(WFE_BASE_VARIANT)
+	$(STAGE) views-wfe --after $(WFE_BASE_VARIANT) --inputs $(STAGE_VIEWS_INPUTS) --outputs $(VIEWS)/wfe \
+		-- $(MAKE) --no-print-directory views-build REVISION=wfe VARIANT=$(WFE_BASE_VARIANT)
+
+views-wfe_zvo: zvo
+	$(STAGE) views-wfe_zvo --after zvo --inputs $(STAGE_VIEWS_INPUTS) --outputs $(VIEWS)/wfe_zvo \
+		-- $(MAKE) --no-print-directory views-build REVISION=wfe_zvo VARIANT=zvo
 
 # The models are written from the integration SDC without its port drivers and loads. write_timing_model
 # counts the clock port's driving cell into every arc, and with parasitics read it keeps set_load in the
 # clock-to-output arcs and adds the top's load on top (27 ps at 10 fF and SS on the r07 database). Each corner gets a session of its
 # own, because with several corners loaded the fast model took the slow clock-to-output. The kit has one set
 # of extraction rules, so the SPEF of every corner is one file.
-views-wfe views-wfe_zvo:
+views-build:
 	rm -rf $(VIEWS)/$(REVISION)
 	mkdir -p $(VIEWS)/$(REVISION)
 	$(VIEW_SESSION) CORNERS='$(VIEW_CORNERS)' RUN_SCRIPT=$(CURDIR)/flow/scripts/views_layout.tcl \
@@ -42,10 +45,6 @@ views-wfe views-wfe_zvo:
 	cp $(FLOW_WORK)/results/asap7/wfe/$(VARIANT)/6_final.spef $(VIEWS)/$(REVISION)/wfe_SS.spef
 	ln -f $(VIEWS)/$(REVISION)/wfe_SS.spef $(VIEWS)/$(REVISION)/wfe_TT.spef
 	ln -f $(VIEWS)/$(REVISION)/wfe_SS.spef $(VIEWS)/$(REVISION)/wfe_FF.spef
-
-# a missing routed database is built by its flow target: the base flow, or the ECO of that variant
-$(FLOW_WORK)/results/asap7/wfe/%/6_final.odb:
-	$(MAKE) $(if $(filter base,$*),final,$*)
 
 # the committed abstracts and models, which sign-off compares with the ones just built
 views-update: views-update-wfe views-update-wfe_zvo

@@ -80,7 +80,8 @@ foreach inst $macros {
 }
 pass "[llength $macros] macros checked for orientation, status and outline"
 
-# keep-outs: rows clear of every macro's halo, soft blockages over the gaps between macros
+# keep-outs: rows clear of every macro's halo, soft blockages over the gaps between banks and a hard one over the
+# gap between the record buffer pairs
 set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 foreach inst $macros {
   set box [$inst getBBox]
@@ -94,10 +95,15 @@ foreach inst $macros {
   }
 }
 set soft 0
+set hard 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} { incr soft }
+  if {[$blockage isSoft]} { incr soft } else { incr hard }
 }
-if {$soft < 7} { fail "$soft soft blockages, expected 7 over the gaps between macros" } else { pass "$soft soft blockages, rows clear of the macro halos" }
+if {$soft < 6 || $hard < 1} {
+  fail "$soft soft and $hard hard blockages, expected 6 soft over the gaps between banks and 1 hard between the buffer pairs"
+} else {
+  pass "$soft soft and $hard hard blockages, rows clear of the macro halos"
+}
 
 # pin sides by interface
 set sides {s_axis_* west m_axis_* east ring_* south scan_* south test_mode south clk south rst_n south}

@@ -2,13 +2,14 @@
 #
 # In run r11 the tree builder left the leaf buffers of the aligner's quarter-entry gates in the 5 um channel between
 # two record buffer macros, with flops on both sides. The routed leaf wires went round the macros on M2 and M3, and
-# 315 clock pins came to 262 ps of slew at TT, where the placement estimate had seen a short straight wire. Here a
-# register clock pin whose slew on the extracted parasitics exceeds the threshold is moved, with its neighbours on
-# the same side of every macro, to a new leaf buffer beside them. The new buffer hangs on the net above the leaf
-# driver, which runs on the upper clock layers over the macros. Nothing else is judged by geometry alone: on r11, a
-# rule that moved every pin behind a macro would have moved 891 pins, most of them with a slew well inside the limit.
+# 315 clock pins came to 262 ps of slew at TT, where the placement estimate had seen a short straight wire. Run r12
+# repaired that after routing, by slew on the extracted parasitics (split_clock_leaves, in the ECO: 436 pins moved to
+# 79 new leaf buffers). The tree stage now does it by geometry, before any wire is routed (split_blocked_clock_leaves,
+# in post_cts.tcl): a register pin behind a macro as seen from its leaf buffer moves. Either way a moved pin goes,
+# with its selected neighbours on the same side of every macro, to a new leaf buffer beside them, which hangs on the
+# net above the leaf driver; that net runs on the upper clock layers over the macros.
 #
-# split_clock_leaves returns the nets whose pins changed: the parent nets, the split leaves and the new leaves.
+# Both return the nets whose pins changed: the parent nets, the split leaves and the new leaves.
 
 proc clock_leaf_macro_boxes {block halo} {
   set boxes {}
@@ -39,7 +40,49 @@ proc clock_leaf_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# leaf nets of the tree: clock nets driven by a buffer
+proc clock_leaf_nets {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# The post-route ECO: register clock pins over slew_limit (ps, the slow corner) on the extracted parasitics.
 proc split_clock_leaves {block master_name slew_limit {reach_um 12.0}} {
+  set selected [dict create]
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    if {[get_property $pin slew_max] > $slew_limit} { dict set selected [sta::sta_to_db_pin $pin] 1 }
+  }
+  return [clock_leaf_split $block $master_name $selected $reach_um "with pins over $slew_limit ps of slew"]
+}
+
+# The tree stage (post_cts.tcl): register clock pins that lie behind a macro as seen from their leaf buffer, so that
+# the box spanned by buffer and pin overlaps the macro (with half a micron of halo). A placement estimate runs the
+# wire straight across the macro; the router takes it round (run r11: 262 ps at TT on 315 such pins).
+proc split_blocked_clock_leaves {block master_name {reach_um 12.0}} {
+  set boxes [clock_leaf_macro_boxes $block [expr {[$block getDbUnitsPerMicron] / 2}]]
+  set selected [dict create]
+  foreach net [clock_leaf_nets $block] {
+    lassign [clock_leaf_center [$net getFirstOutput]] dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [clock_leaf_center $iterm] x y
+      if {[clock_leaf_blocked $boxes $dx $dy $x $y]} { dict set selected $iterm 1 }
+    }
+  }
+  return [clock_leaf_split $block $master_name $selected $reach_um "with pins behind a macro"]
+}
+
+# Pins in selected (a dict keyed by iterm) move, with the selected pins near them on the same side of every macro,
+# to a new leaf buffer of master_name at their centre, driven from the net above their leaf buffer.
+proc clock_leaf_split {block master_name selected reach_um what} {
   set dbu [$block getDbUnitsPerMicron]
   set boxes [clock_leaf_macro_boxes $block [expr {$dbu / 2}]]
   set master [[ord::get_db] findMaster $master_name]
@@ -50,31 +93,15 @@ proc split_clock_leaves {block master_name slew_limit {reach_um 12.0}} {
   set moved_pins 0
   set new_buffers 0
 
-  set slow [dict create]
-  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-    if {[get_property $pin slew_max] > $slew_limit} { dict set slow [sta::sta_to_db_pin $pin] 1 }
-  }
-
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_inst [$driver getInst]
-    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
-    lappend leaves $net
-  }
-
-  foreach net $leaves {
+  foreach net [clock_leaf_nets $block] {
     set driver [$net getFirstOutput]
     set driver_inst [$driver getInst]
-    # register clock pins over the slew threshold
     set far {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} continue
-      if {![dict exists $slow $iterm]} continue
+      if {![dict exists $selected $iterm]} continue
       lassign [clock_leaf_center $iterm] x y
       lappend far [list $iterm $x $y]
     }
@@ -130,7 +157,6 @@ proc split_clock_leaves {block master_name slew_limit {reach_um 12.0}} {
     dict set changed [$parent getName] $parent
     incr split_nets
   }
-  utl::info FLW 981 "$split_nets clock leaves with pins over $slew_limit ps of slew: $moved_pins register pins moved to\
-    $new_buffers new leaf buffers"
+  utl::info FLW 981 "$split_nets clock leaves $what: $moved_pins register pins moved to $new_buffers new leaf buffers"
   return [dict values $changed]
 }

@@ -1,11 +1,28 @@
-# clock pins of the registers that start or end the timed paths of some ports
-proc port_registers {ports} {
-  set registers {}
+# Clock pins of the registers on the timed paths of the ports, by clock: a dict from clock name to pins.
+# The ports are found by query, as sign-off finds them: every input and output but the clock sources, with the
+# paths that an input or output delay times. A path under set_max_delay (the resets, scan_en in the flow's SDC)
+# counts for no clock. Run r12's lists named the stream ports and scan_out and left out the registers behind
+# scan_in, and one of those was sign-off's only port skew miss.
+proc timed_port_registers {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set registers [dict create]
   foreach direction {from to} {
-    set selected [get_ports -quiet $ports -filter "direction == [expr {$direction eq "from" ? "input" : "output"}]"]
-    if {![llength $selected]} continue
-    foreach path_end [find_timing_paths -$direction $selected -path_delay max -group_path_count 100000 \
+    set ports {}
+    foreach port [expr {$direction eq "from" ? [all_inputs] : [all_outputs]}] {
+      if {[get_full_name $port] ni $sources} { lappend ports $port }
+    }
+    if {![llength $ports]} continue
+    foreach path_end [find_timing_paths -$direction $ports -path_delay max -group_path_count 100000 \
                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if {[$path_end is_path_delay] || [$path_end is_unconstrained]} continue
+      set clock [get_property $path_end [expr {$direction eq "from" ? "startpoint_clock" : "endpoint_clock"}]]
+      if {$clock eq "" || $clock eq "NULL"} continue
+      set clock_name [get_name $clock]
       # the pins run from the endpoint back to the clock source
       set pins [[$path_end path] pins]
       if {$direction eq "from"} {
@@ -13,12 +30,21 @@ proc port_registers {ports} {
       }
       foreach pin $pins {
         if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
-          dict set registers [get_full_name $pin] $pin
+          dict set registers $clock_name [get_full_name $pin] $pin
         }
       }
     }
   }
-  return [dict values $registers]
+  set result [dict create]
+  dict for {clock_name pins} $registers {
+    dict set result $clock_name [dict values $pins]
+  }
+  return $result
+}
+
+# sign-off's bound on a port register's clock arrival from its clock's mean: 5% of the period, at least 30 ps
+proc port_skew_limit {clock_name} {
+  return [expr {max(30.0, 0.05 * [get_property [get_clocks $clock_name] period])}]
 }
 
 # with both corners loaded, the latest arrival is the slow corner's and the earliest the fast corner's
@@ -42,18 +68,13 @@ proc clock_report {file} {
     report_clock_latency -scenes $corner -digits 1
   }
 
-  # port registers, held to 5% of the period from their mean arrival
-  set groups {
-    clk {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid s_axis_tready m_axis_* scan_out[*]}
-    ring_clk {ring_in_* ring_out_* ring_node_id[*]}
-  }
-  foreach {clock patterns} $groups {
-    set pins [port_registers [get_ports $patterns]]
-    set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  # port registers, held to sign-off's bound from their mean arrival
+  dict for {clock pins} [timed_port_registers] {
+    set limit [port_skew_limit $clock]
     foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
       lassign [arrival_spread $pins $property] count mean deviation low high
-      puts [format "port registers of %s at %s: %d, clock arrival mean %.1f, %.1f to %.1f, largest deviation %.1f" \
-        $clock $corner $count $mean $low $high $deviation]
+      puts [format "port registers of %s at %s: %d, clock arrival mean %.1f, %.1f to %.1f, largest deviation %.1f (limit %.1f)" \
+        $clock $corner $count $mean $low $high $deviation $limit]
       foreach pin $pins {
         set arrival [get_property $pin $property]
         if {abs($arrival - $mean) > $limit} {
@@ -66,13 +87,16 @@ proc clock_report {file} {
   # slew at every register clock pin
   set worst 0.0
   set worst_pin ""
+  set over 0
   foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
     set slew [get_property $pin slew_max]
+    if {$slew > 45} { incr over }
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]
     }
   }
   puts [format "largest clock pin slew %.1f at %s" $worst $worst_pin]
+  puts "register clock pins over 45 ps of slew: $over"
   sta::redirect_file_end
 }

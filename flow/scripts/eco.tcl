@@ -33,18 +33,14 @@ global_route -start_incremental
 source $::env(WFE_SCRIPTS)/clock_leaf_split.tcl
 set clock_nets [split_clock_leaves $block BUFx4_ASAP7_75t_L 45]
 
-# in the rounds that ask for it, port registers clocked more than 45 ps from their group's mean at the slow corner
-# (sign-off's limit is 47.05 ps) move to a leaf nearer it (eco_port_leaves.tcl)
-if {$::env(ECO_PORT_LEAVES)} {
-  source $::env(WFE_SCRIPTS)/eco_port_leaves.tcl
-  set clock_nets [concat $clock_nets [move_port_registers $block 45 30]]
-}
+# port registers clocked more than 95% of sign-off's bound from their clock's mean at the slow corner (44.7 of
+# 47.05 ps at clk) move to a leaf nearer it (eco_port_leaves.tcl)
+source $::env(WFE_SCRIPTS)/eco_port_leaves.tcl
+set clock_nets [concat $clock_nets [move_port_registers $block 0.95 30]]
 
-# in the rounds that ask for it, long connections on failing setup paths get a buffer half way (eco_long_nets.tcl)
-if {$::env(ECO_LONG_NETS)} {
-  source $::env(WFE_SCRIPTS)/eco_long_nets.tcl
-  utl::info FLW 976 "[buffer_long_nets BUFx4_ASAP7_75t_SL 0 30 60] buffers on long connections"
-}
+# long connections on failing setup paths get a buffer half way (eco_long_nets.tcl)
+source $::env(WFE_SCRIPTS)/eco_long_nets.tcl
+utl::info FLW 976 "[buffer_long_nets BUFx4_ASAP7_75t_SL 0 30 60] buffers on long connections"
 
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

@@ -3,8 +3,10 @@
 # The tree hook does this on placement parasitics (post_cts.tcl). After r12's clock leaf split the extracted
 # parasitics showed u_aligner.g_entry[2].g_part[0].part_data[7], a scan chain's last register, 89 ps after the
 # port registers' mean at SS (limit 47.05 ps): its new leaf buffer hangs at the far end of the gate's first net.
-# Here each port register of clk more than limit_ps from the mean at the slow corner moves to the leaf, within reach_um
-# and under the same gate, whose registers are clocked nearest the mean and within limit_ps of it. A register never changes gate: the leaf's
+# Here each port register more than a fraction of sign-off's bound from its clock's mean at the slow corner moves to
+# the leaf, within reach_um and under the same gate, whose registers are clocked nearest the mean and inside that
+# fraction of the bound. The registers are every timed port's, found by query (clock_report.tcl); r12's list left out
+# the ones behind scan_in, and its only remaining miss was one of them. A register never changes gate: the leaf's
 # root (the first driver above it that is not a buffer) must be its own. A late register of a gated tree with no such
 # leaf gets a strong leaf buffer of its own on the gate's output net, beside the gate, which skips the gated tree's
 # buffers (two stages, 112 ps at SS for part_data[7] in r12's third round). In r12's first try the buffer was a BUFx4
@@ -23,7 +25,7 @@ proc eco_buffer_root {net} {
   }
 }
 
-proc move_port_registers {block limit_ps reach_um} {
+proc move_port_registers {block fraction reach_um} {
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
@@ -46,20 +48,23 @@ proc move_port_registers {block limit_ps reach_um} {
       [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
   }
 
-  set port_pins [port_registers [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid s_axis_tready
-    m_axis_* scan_out[*]}]]
-  set mean [lindex [arrival_spread $port_pins arrival_max_rise] 1]
-  # the timing is read before the first change, since the timer's pins are not safe to query after an edit
+  # every timed port's registers, by clock (clock_report.tcl), each clock against its own mean and bound
+  # The timing is read before the first change, since the timer's pins are not safe to query after an edit.
   set late_pins {}
-  foreach pin $port_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {abs($arrival - $mean) <= $limit_ps} continue
-    lappend late_pins [list [get_full_name $pin] $arrival [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+  dict for {clock port_pins} [timed_port_registers] {
+    set mean [lindex [arrival_spread $port_pins arrival_max_rise] 1]
+    set limit [expr {$fraction * [port_skew_limit $clock]}]
+    foreach pin $port_pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {abs($arrival - $mean) <= $limit} continue
+      lappend late_pins [list [get_full_name $pin] $arrival [sta::sta_to_db_inst [get_cells -of_objects $pin]] \
+        $mean $limit]
+    }
   }
   set changed [dict create]
   set count 0
   foreach entry $late_pins {
-    lassign $entry pin_name arrival inst
+    lassign $entry pin_name arrival inst mean limit_ps
     set offset [expr {abs($arrival - $mean)}]
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} continue

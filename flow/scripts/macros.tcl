@@ -55,7 +55,8 @@ for {set pair 0} {$pair < 2} {incr pair} {
   place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}]] -location [list [expr {$x + $ram_width + $ram_channel}] $buffer_bottom] -orientation R0
 }
 
-# soft blockages over the pinless gaps between macros, so that logic stays in the channels they face
+# soft blockages over the pinless gaps between the banks, so that logic stays in the channels they face; each of
+# those gaps is open at both ends
 set gaps {}
 for {set row 0} {$row < 2} {incr row} {
   set y [expr {$array_bottom + $row * ($bank_height + $bank_gap)}]
@@ -68,11 +69,16 @@ foreach pair {0 1} {
     lappend gaps [list $left $gap_bottom [expr {$left + $bank_width}] [expr {$gap_bottom + $bank_gap}]]
   }
 }
-set x [expr {$buffer_left + 2 * $ram_width + $ram_channel}]
-lappend gaps [list $x $buffer_bottom [expr {$x + $ram_gap}] $core_top]
 foreach gap $gaps {
   create_blockage -region $gap -soft
 }
+
+# a hard blockage over the pinless gap between record buffer macros 1 and 2: it is 5.4 um wide, 84 um deep and closed
+# at the north edge, so a cell in it is reached only from its south end. In run r11 the tree builder legalised the
+# leaf buffers of the aligner's gated nets into it under the soft blockage, with their registers on both sides of
+# the macros, and the leaf wires went round them.
+set x [expr {$buffer_left + 2 * $ram_width + $ram_channel}]
+create_blockage -region [list $x $buffer_bottom [expr {$x + $ram_gap}] $core_top]
 
 foreach name [concat $banks $rams] {
   [$block findInst $name] setPlacementStatus FIRM

@@ -10,18 +10,22 @@ proc buffer_root {net} {
 }
 
 # leaf nets of the tree: driven by a buffer and clocking scan flops
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list $net {*}[[$driver getInst] getLocation] [[buffer_root $net] getName]]
-      break
+proc scan_leaves {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [list $net {*}[[$driver getInst] getLocation] [[buffer_root $net] getName]]
+        break
+      }
     }
   }
+  return $leaves
 }
+set leaves [scan_leaves $block]
 
 # each macro clock pin gets its own string of strong buffers from the net above the nearest leaf buffer of
 # its clock, one every 40 um and the last at the pin. On a shared leaf its 25 fF pin came 40 to 260 ps after
@@ -73,6 +77,13 @@ set ::clock_tree_built 1
 source $::env(WFE_SDC)
 estimate_parasitics -placement
 
+# Register pins behind a macro as seen from their leaf buffer move to new leaf buffers on their own side
+# (clock_leaf_split.tcl). The builder does not cluster the sinks of the aligner's 64-register gated nets, and in run
+# r11 their leaf wires went round the record buffer macros after routing.
+source $::env(WFE_SCRIPTS)/clock_leaf_split.tcl
+split_blocked_clock_leaves $block BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+
 # a register that the builder left on a trunk gets a leaf buffer of its own, since the trunk's slew at its
 # pin reached 108 ps at the slow corner
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -108,14 +119,23 @@ dict for {net arrivals} $sink_arrivals {
 
 # a port register far from the mean arrival moves to a nearby leaf of the same clock gate that is clocked
 # nearer the mean, since the chain tails on scan_out land on any leaf and one reached 61 ps at the slow corner
+# The port registers are every timed port's (clock_report.tcl), by clock; one moves when it lies more than two
+# thirds of sign-off's bound from its clock's mean (31 ps at clk).
 source $::env(WFE_SCRIPTS)/clock_report.tcl
-set port_pins [port_registers [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid s_axis_tready m_axis_* scan_out[*]}]]
-set port_mean [lindex [arrival_spread $port_pins arrival_max_rise] 1]
+set leaves [scan_leaves $block]
 set reach [expr {30 * $dbu}]
 set count 0
-foreach pin $port_pins {
-  set offset [expr {abs([get_property $pin arrival_max_rise] - $port_mean)}]
-  if {$offset <= 30} continue
+set port_moves {}
+dict for {clock port_pins} [timed_port_registers] {
+  set port_mean [lindex [arrival_spread $port_pins arrival_max_rise] 1]
+  set threshold [expr {2.0 / 3.0 * [port_skew_limit $clock]}]
+  foreach pin $port_pins {
+    set offset [expr {abs([get_property $pin arrival_max_rise] - $port_mean)}]
+    if {$offset > $threshold} { lappend port_moves [list $pin $offset $port_mean] }
+  }
+}
+foreach move $port_moves {
+  lassign $move pin offset port_mean
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} continue
