@@ -46,6 +46,7 @@ export FOOTPRINT_TCL = $(WFE_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(WFE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(WFE_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(WFE_SCRIPTS)/check_macros.tcl
+export POST_TAPCELL_TCL = $(WFE_SCRIPTS)/tap_gap.tcl
 export PDN_TCL = $(WFE_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(WFE_SCRIPTS)/check_supply.tcl
 export MACRO_ROWS_HALO_X = 1.08

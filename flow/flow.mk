@@ -25,7 +25,7 @@ FLOW_BASE = $(FLOW_WORK)/results/asap7/wfe
 FLOW_SCRIPTS = flow/scripts
 STAGE_SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints $(FLOW_SCRIPTS)/synth_keep.tcl
 STAGE_FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,core_size.tcl pins.tcl scan_swap.tcl macros.tcl \
-	check_macros.tcl pdn.tcl check_supply.tcl)
+	check_macros.tcl tap_gap.tcl pdn.tcl check_supply.tcl)
 STAGE_PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 STAGE_CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl clock_report.tcl clock_leaf_split.tcl)
 STAGE_GRT_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,grt_report.tcl clock_report.tcl)

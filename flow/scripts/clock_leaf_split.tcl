@@ -11,11 +11,13 @@
 #
 # Both return the nets whose pins changed: the parent nets, the split leaves and the new leaves.
 
-proc clock_leaf_macro_boxes {block halo} {
+# boxes of the macros at least min_height high, grown by halo (both in database units)
+proc clock_leaf_macro_boxes {block halo {min_height 0}} {
   set boxes {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    if {[$box getDY] < $min_height} continue
     lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
@@ -62,11 +64,16 @@ proc split_clock_leaves {block master_name slew_limit {reach_um 12.0}} {
   return [clock_leaf_split $block $master_name $selected $reach_um "with pins over $slew_limit ps of slew"]
 }
 
-# The tree stage (post_cts.tcl): register clock pins that lie behind a macro as seen from their leaf buffer, so that
-# the box spanned by buffer and pin overlaps the macro (with half a micron of halo). A placement estimate runs the
-# wire straight across the macro; the router takes it round (run r11: 262 ps at TT on 315 such pins).
-proc split_blocked_clock_leaves {block master_name {reach_um 12.0}} {
-  set boxes [clock_leaf_macro_boxes $block [expr {[$block getDbUnitsPerMicron] / 2}]]
+# The tree stage (post_cts.tcl): register clock pins that lie behind a macro at least min_height_um high as seen from
+# their leaf buffer, so that the box spanned by buffer and pin overlaps the macro (with half a micron of halo). A
+# placement estimate runs the wire straight across the macro; the router takes it round (run r11: 262 ps at TT on
+# 315 pins behind the 84 um record buffer macros, which stand against the north edge, so the way round is by their
+# south end). The column banks, 33.6 um high with channels on every side, are left out: with them, a trial on r11's
+# placement moved 1,080 pins to 290 new buffers, loaded the nets above the leaves and put the port registers' mean
+# arrival 103 ps later at SS, with 87 ps of spread.
+proc split_blocked_clock_leaves {block master_name min_height_um {reach_um 12.0}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [clock_leaf_macro_boxes $block [expr {$dbu / 2}] [expr {$min_height_um * $dbu}]]
   set selected [dict create]
   foreach net [clock_leaf_nets $block] {
     lassign [clock_leaf_center [$net getFirstOutput]] dx dy

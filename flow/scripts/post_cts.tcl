@@ -77,11 +77,11 @@ set ::clock_tree_built 1
 source $::env(WFE_SDC)
 estimate_parasitics -placement
 
-# Register pins behind a macro as seen from their leaf buffer move to new leaf buffers on their own side
+# Register pins behind a record buffer macro as seen from their leaf buffer move to new leaf buffers on their own side
 # (clock_leaf_split.tcl). The builder does not cluster the sinks of the aligner's 64-register gated nets, and in run
 # r11 their leaf wires went round the record buffer macros after routing.
 source $::env(WFE_SCRIPTS)/clock_leaf_split.tcl
-split_blocked_clock_leaves $block BUFx4_ASAP7_75t_L
+split_blocked_clock_leaves $block BUFx4_ASAP7_75t_L 50
 estimate_parasitics -placement
 
 # a register that the builder left on a trunk gets a leaf buffer of its own, since the trunk's slew at its
