@@ -63,13 +63,21 @@ ZVO_CHECKS = CHECK_NETLIST=$(FLOW_WORK)/results/asap7/wfe/zvo/6_final.v \
 	CHECK_ODB=$(FLOW_WORK)/results/asap7/wfe/zvo/6_final.odb \
 	CHAIN_REPORT=$(FLOW_WORK)/reports/asap7/wfe/zvo/scan_chains.txt CHECKS=$(BUILD)/checks/zvo
 
+# The base revision's views and the wfe_zvo ECO run side by side, and so do the two sign-off runs; every flow stage
+# is kept when its inputs are unchanged (flow/scripts/stage.py), so the target goes on where a stopped run ended.
+# SIGNOFF_FLAGS=--record records both runs in runs/signoff.csv
 signoff:
 	$(MAKE) eco
-	$(MAKE) zvo
-	$(MAKE) views
+	$(MAKE) views-wfe > $(BUILD)/views-wfe.log 2>&1 & views=$$!; \
+	$(MAKE) zvo || status=1; \
+	wait $$views || { status=1; echo "views-wfe failed: $(BUILD)/views-wfe.log"; }; \
+	exit $${status:-0}
+	$(MAKE) views-wfe_zvo
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/wfe || status=1; \
-	$(SIGNOFF) run $(ZVO_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/wfe_zvo || status=1; \
+	$(SIGNOFF) run $(ZVO_CONFIG) $(SIGNOFF_FLAGS) -j 7 --out $(BUILD)/signoff/wfe_zvo > $(BUILD)/signoff-wfe_zvo.log 2>&1 & zvo=$$!; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j 7 --out $(BUILD)/signoff/wfe || status=1; \
+	wait $$zvo || status=1; \
+	cat $(BUILD)/signoff-wfe_zvo.log; \
 	$(MAKE) -k signoff-scripts selftest latency || status=1; \
 	$(MAKE) -k signoff-scripts $(ZVO_CHECKS) || status=1; \
 	exit $$status

@@ -7,11 +7,21 @@
 # the leaf, within reach_um and under the same gate, whose registers are clocked nearest the mean and inside that
 # fraction of the bound. The registers are every timed port's, found by query (clock_report.tcl); r12's list left out
 # the ones behind scan_in, and its only remaining miss was one of them. A register never changes gate: the leaf's
-# root (the first driver above it that is not a buffer) must be its own. A late register of a gated tree with no such
-# leaf gets a strong leaf buffer of its own on the gate's output net, beside the gate, which skips the gated tree's
-# buffers (two stages, 112 ps at SS for part_data[7] in r12's third round). In r12's first try the buffer was a BUFx4
+# root (the first driver above it that is not a buffer) must be its own. A late register with no such leaf gets a
+# strong leaf buffer (BUFx12f), shared by the registers within reach_um that choose the same net, on the net above
+# its leaf whose estimated arrival lies nearest the mean: beside the gate when that net is a gate's output, else
+# beside the register. On a gated tree that can be the
+# gate's own net, which skips the gated tree's buffers (two stages, 112 ps at SS for part_data[7] in r12's third
+# round, where the buffer always went on the gate's net); on the ungated tree it is the level that the estimate picks
+# (a trial of the tree stage on r13's placement left 12 ungated control registers 50 to 71 ps after the mean, with
+# no leaf nearer it and no gate to hang a buffer on). In r12's first try the buffer was a BUFx4
 # half way to the register: the gate then drove that half of the wire, every register behind it came later, and hold
 # failed by 7.9 ps, while part_data[7] stayed 84 ps over the mean.
+#
+# A leaf buffer of its own is given only to a register more than own_fraction of sign-off's bound from the mean
+# (default: any that the move threshold selects). In the tree stage, with a threshold of two thirds and buffers for
+# any, a trial on r11's placement gave 30 output registers of the output slice a BUFx12f each on the gate's net,
+# and setup repair ended 45 ps short on m_axis_tdata; there only registers over the bound get one.
 #
 # move_port_registers returns the clock nets whose pins changed.
 
@@ -25,7 +35,24 @@ proc eco_buffer_root {net} {
   }
 }
 
-proc move_port_registers {block fraction reach_um} {
+# The buffers above a register clock pin, leaf first: for each, its database instance, the database net at its
+# input and the arrival at its input at the slow corner, while the driver is a buffer. Read before any edit.
+proc clock_chain {pin} {
+  set chain {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} break
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set net [get_nets -of_objects $input]
+    lappend chain [list [sta::sta_to_db_inst $cell] [sta::sta_to_db_net $net] [get_property $input arrival_max_rise]]
+  }
+  return $chain
+}
+
+proc move_port_registers {block fraction reach_um {own_fraction 0}} {
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
@@ -58,13 +85,14 @@ proc move_port_registers {block fraction reach_um} {
       set arrival [get_property $pin arrival_max_rise]
       if {abs($arrival - $mean) <= $limit} continue
       lappend late_pins [list [get_full_name $pin] $arrival [sta::sta_to_db_inst [get_cells -of_objects $pin]] \
-        $mean $limit]
+        $mean $limit [clock_chain $pin]]
     }
   }
   set changed [dict create]
+  set taps [dict create]
   set count 0
   foreach entry $late_pins {
-    lassign $entry pin_name arrival inst mean limit_ps
+    lassign $entry pin_name arrival inst mean limit_ps chain
     set offset [expr {abs($arrival - $mean)}]
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} continue
@@ -83,23 +111,59 @@ proc move_port_registers {block fraction reach_um} {
       }
     }
     if {$best eq ""} {
-      set root_net [eco_buffer_root $old]
-      set gate [$root_net getFirstOutput]
       set late [expr {$arrival > $mean}]
-      if {!$late || $gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      # a late register with no such leaf: a strong leaf buffer, on the net above its leaf whose estimated arrival
+      # lies nearest the mean. The estimate is the
+      # arrival at a buffer's input on that net plus the delay of the register's own leaf stage.
+      set tap_net ""
+      if {$late && $offset > $own_fraction * $limit_ps / $fraction && [llength $chain]} {
+        set stage [expr {$arrival - [lindex $chain 0 2]}]
+        set tap_offset $offset
+        foreach level $chain {
+          lassign $level level_inst level_net level_arrival
+          set estimate [expr {abs($level_arrival + $stage - $mean)}]
+          if {$estimate < $tap_offset - 10} {
+            set tap_net $level_net
+            set tap_offset $estimate
+          }
+        }
+      }
+      if {$tap_net eq ""} {
         utl::warn FLW 978 "$pin_name: no leaf of its gate within $reach_um um nearer the mean"
         continue
       }
-      lassign [[$gate getInst] getLocation] gx gy
-      set best [odb::dbNet_create $block "[$inst getName]_port_clock"]
-      $best setSigType CLOCK
-      set tap [odb::dbInst_create $block $tap_master "[$inst getName]_port_clock_buffer"]
-      [$tap findITerm A] connect $root_net
-      [$tap findITerm Y] connect $best
-      $tap setLocation $gx $gy
-      $tap setPlacementStatus PLACED
-      dict set changed [$root_net getName] $root_net
-      set how "a leaf buffer of its own on the gate's net [$root_net getName]"
+      # a buffer already made on that net within reach of the register is shared; a new one stands at the register
+      set tap_name [$tap_net getName]
+      set best ""
+      if {[dict exists $taps $tap_name]} {
+        foreach made [dict get $taps $tap_name] {
+          lassign $made made_net made_x made_y
+          if {abs($made_x - $x) + abs($made_y - $y) <= $reach} {
+            set best $made_net
+            break
+          }
+        }
+      }
+      if {$best eq ""} {
+        set best [odb::dbNet_create $block "[$inst getName]_port_clock"]
+        $best setSigType CLOCK
+        set tap [odb::dbInst_create $block $tap_master "[$inst getName]_port_clock_buffer"]
+        [$tap findITerm A] connect $tap_net
+        [$tap findITerm Y] connect $best
+        # beside the clock gate when the net is a gate's output, so that the new buffer drives the long wire and
+        # not the gate (r13's tree trial: with the buffer at the register, u_length.g_slot[12].slot[8] came 66 ps
+        # after the mean against an estimate of 32); beside the register on a net that a buffer drives
+        set gate [$tap_net getFirstOutput]
+        if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+          $tap setLocation {*}[[$gate getInst] getLocation]
+        } else {
+          $tap setLocation $x $y
+        }
+        $tap setPlacementStatus PLACED
+        dict lappend taps $tap_name [list $best $x $y]
+        dict set changed $tap_name $tap_net
+      }
+      set how [format "the leaf buffer %s on %s (estimate %.1f ps from the mean)" [$best getName] $tap_name $tap_offset]
     } else {
       set how [format "leaf %s, whose registers lie %.1f ps from the mean" [$best getName] $offset]
     }

@@ -107,57 +107,14 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
 utl::info FLW 963 "$count register clock pins on leaf buffers of their own"
 estimate_parasitics -placement
 
-# mean arrival at the register clock pins of each net
-set sink_arrivals [dict create]
-foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-  dict lappend sink_arrivals [sta::sta_to_db_net [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
-}
-set leaf_arrival [dict create]
-dict for {net arrivals} $sink_arrivals {
-  dict set leaf_arrival $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-# a port register far from the mean arrival moves to a nearby leaf of the same clock gate that is clocked
-# nearer the mean, since the chain tails on scan_out land on any leaf and one reached 61 ps at the slow corner
-# The port registers are every timed port's (clock_report.tcl), by clock; one moves when it lies more than two
-# thirds of sign-off's bound from its clock's mean (31 ps at clk).
-source $::env(WFE_SCRIPTS)/clock_report.tcl
-set leaves [scan_leaves $block]
-set reach [expr {30 * $dbu}]
-set count 0
-set port_moves {}
-dict for {clock port_pins} [timed_port_registers] {
-  set port_mean [lindex [arrival_spread $port_pins arrival_max_rise] 1]
-  set threshold [expr {2.0 / 3.0 * [port_skew_limit $clock]}]
-  foreach pin $port_pins {
-    set offset [expr {abs([get_property $pin arrival_max_rise] - $port_mean)}]
-    if {$offset > $threshold} { lappend port_moves [list $pin $offset $port_mean] }
-  }
-}
-foreach move $port_moves {
-  lassign $move pin offset port_mean
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL"} continue
-  set root [[buffer_root [$iterm getNet]] getName]
-  lassign [$inst getLocation] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_root
-    if {$leaf_root ne $root || ![dict exists $leaf_arrival $net]} continue
-    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
-    set leaf_offset [expr {abs([dict get $leaf_arrival $net] - $port_mean)}]
-    if {$leaf_offset < $offset - 10} {
-      set best $net
-      set offset $leaf_offset
-    }
-  }
-  if {$best eq ""} continue
-  $iterm disconnect
-  $iterm connect $best
-  incr count
-}
-utl::info FLW 965 "$count port registers moved to leaves nearer the mean arrival"
+# Port registers far from their clock's mean move to a nearby leaf of the same clock gate that is clocked nearer
+# it, or, late behind a gate with no such leaf and over sign-off's bound, to a strong leaf buffer of their own beside
+# the gate. It is the ECO's procedure (eco_port_leaves.tcl) with the port registers of every timed port found by
+# query, at two thirds of sign-off's bound (31 ps at clk). A trial of the tree stage on r11's placement with moves to leaves alone left three
+# registers behind scan_in and a chain tail 103 to 142 ps after the mean at SS.
+source $::env(WFE_SCRIPTS)/eco_port_leaves.tcl
+set moved [move_port_registers $block [expr {2.0 / 3.0}] 30 1.0]
+utl::info FLW 965 "port registers moved: [llength $moved] clock nets changed"
 
 # port budgets against the final leaves
 source $::env(WFE_SDC)
