@@ -64,6 +64,17 @@ proc split_clock_leaves {block master_name slew_limit {reach_um 12.0}} {
   return [clock_leaf_split $block $master_name $selected $reach_um "with pins over $slew_limit ps of slew"]
 }
 
+# Registers of the kit: flops and latches. A clock gate's or a buffer's input on a tree net is never moved: in r13's
+# first tree trials the rule took every sink, so upper tree nets were split too, and the output slice's gate came
+# to hang behind a new BUFx4 (97 ps at SS), which left 639 endpoints 535 ps short at global route.
+proc clock_leaf_register {master} {
+  set name [$master getName]
+  foreach pattern {SDF* DFF* DHL* DLL* ASYNC_DFF*} {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # The tree stage (post_cts.tcl): register clock pins that lie behind a macro at least min_height_um high as seen from
 # their leaf buffer, so that the box spanned by buffer and pin overlaps the macro (with half a micron of halo). A
 # placement estimate runs the wire straight across the macro; the router takes it round (run r11: 262 ps at TT on
@@ -79,7 +90,7 @@ proc split_blocked_clock_leaves {block master_name min_height_um {reach_um 12.0}
     lassign [clock_leaf_center [$net getFirstOutput]] dx dy
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      if {![clock_leaf_register [[$iterm getInst] getMaster]]} continue
       lassign [clock_leaf_center $iterm] x y
       if {[clock_leaf_blocked $boxes $dx $dy $x $y]} { dict set selected $iterm 1 }
     }
