@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-congestion cts grt route final eco eco-round layout-picture flow-ci flow-clean
+.PHONY: synth floorplan place place-congestion cts grt route final eco eco-round eco-copy layout-picture flow-ci flow-clean
 
 # Each stage runs through flow/scripts/stage.py, which keeps it when its inputs' content and the stages before it are
 # unchanged since it last completed, and otherwise removes its results and runs it again. A run stopped part way
@@ -66,16 +66,18 @@ final: route
 # parasitics, its changed nets routed again and the result extracted. A round splits clock leaves over 45 ps of slew,
 # moves port registers clocked far from their group's mean, buffers long connections on failing paths and repairs
 # slew, setup and hold (eco.tcl). Run r12 needed four rounds on r11's layout, whose tree the ECO rebuilt in part;
-# with the tree built whole in its own stage the number is set from the layout. The last round is the variant eco,
-# the final base layout; the ones before it are eco1, eco2 and so on.
+# with the tree built whole in its own stage the number is set from the layout. The rounds are the variants eco1,
+# eco2 and so on; the variant eco, the final base layout, is a copy of the last, so that a round added later keeps
+# the rounds before it.
 # The detailed route of an ECO takes the whole die in its first pass, so it runs on twelve threads, pinned.
 ECO_ROUNDS ?= 1
 ECO_CORES ?= 12
 ECO_RESULTS = $(FLOW_BASE)/eco
 FINAL_RESULTS = $(ECO_RESULTS)
 ECO_ROUND = $(ORFS) NUM_CORES=$(ECO_CORES)
-ECO_VARIANTS = $(if $(filter 1,$(ECO_ROUNDS)),,$(addprefix eco,$(shell seq 1 $$(($(ECO_ROUNDS) - 1))))) eco
+ECO_VARIANTS = $(addprefix eco,$(shell seq 1 $(ECO_ROUNDS)))
 ECO_CHAIN = base $(ECO_VARIANTS)
+ECO_LAST = eco$(ECO_ROUNDS)
 
 # one round from variant FROM to variant TO
 eco-round:
@@ -95,6 +97,16 @@ $(1): $(3)
 		-- $$(MAKE) --no-print-directory eco-round FROM=$(2) TO=$(1)
 endef
 $(foreach i,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_target,$(word $(i),$(ECO_VARIANTS)),$(word $(i),$(ECO_CHAIN)),$(if $(filter 1,$(i)),final,$(word $(i),$(ECO_CHAIN))))))
+
+eco: $(ECO_LAST)
+	$(STAGE) eco --after $(ECO_LAST) --outputs $(FLOW_BASE)/eco $(FLOW_WORK)/logs/asap7/wfe/eco \
+		$(FLOW_WORK)/reports/asap7/wfe/eco -- $(MAKE) --no-print-directory eco-copy FROM=$(ECO_LAST)
+
+eco-copy:
+	for folder in results logs reports; do \
+		rm -rf $(FLOW_WORK)/$$folder/asap7/wfe/eco; \
+		cp -r $(FLOW_WORK)/$$folder/asap7/wfe/$(FROM) $(FLOW_WORK)/$$folder/asap7/wfe/eco || exit 1; \
+	done
 
 PYTHON_EXE ?= python3
 PICTURE_TITLE ?= wfe, routed
