@@ -6,7 +6,12 @@
 # net found), so here each connection on a failing path whose load lies more than reach_um from its driver gets a
 # buffer at the middle, which legalisation moves to the nearest free site, in the channel or beside the macro, if the
 # slew at that load exceeds slew_limit (a driver that the wire already slows). The loads of that net within 10 um of
-# the far load move with it.
+# the far load move with it. A connection driven by a buffer or an inverter is left alone: those are the repair's own
+# repeaters, already sized for their wire; and so is a connection whose stage, from the driver's input to the load,
+# takes stage_limit or less (100 ps: r12's OA211x2 took 174). In r13's first ECO round the rule took every such
+# connection, put 87 buffers on the failing paths, up to three in a row between repeaters (40 to 45 ps each), and
+# setup went from -49.5 to -166.1 ps; on the same database, without repeaters it still took 40 or more, mostly OR3
+# gates of the aligner's beat data, 31 to 45 um from the output slice.
 #
 # buffer_long_nets returns the number of buffers inserted.
 
@@ -16,7 +21,7 @@ proc eco_pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc buffer_long_nets {master slack_limit reach_um slew_limit {paths 200}} {
+proc buffer_long_nets {master slack_limit reach_um slew_limit {stage_limit 100} {paths 200}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {$reach_um * $dbu}]
   set done [dict create]
@@ -24,15 +29,21 @@ proc buffer_long_nets {master slack_limit reach_um slew_limit {paths 200}} {
   foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 \
                   -slack_max $slack_limit -sort_by_slack] {
     set previous ""
+    set driver_arrival ""
+    set last_arrival ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
       if {$previous ne "" && [get_property $previous direction] eq "output" \
             && [get_property $pin direction] eq "input"} {
         lassign [eco_pin_location $previous] dx dy
         lassign [eco_pin_location $pin] lx ly
         set net [get_nets -of_objects $pin]
         set key [get_full_name $net]
+        set driver_cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $previous]] name]
         if {abs($lx - $dx) + abs($ly - $dy) > $reach && ![dict exists $done $key]
+            && ![string match BUF* $driver_cell] && ![string match INV* $driver_cell]
+            && $driver_arrival ne "" && $arrival - $driver_arrival > $stage_limit
             && [get_property $pin slew_max] > $slew_limit} {
           dict set done $key 1
           # the far load and the loads near it
@@ -50,6 +61,9 @@ proc buffer_long_nets {master slack_limit reach_um slew_limit {paths 200}} {
           incr count
         }
       }
+      # the arrival at the driver's input, for the stage delay of the next connection
+      if {[get_property $pin direction] eq "output"} { set driver_arrival $last_arrival }
+      set last_arrival $arrival
       set previous $pin
     }
   }

@@ -6,7 +6,8 @@
 # eco_destroy_cell INST [KEEP_CLOCK]
 #                       destroys the wires of the cell's nets, clock nets kept if asked; returns the count
 # eco_clear_ndr         every net drops the tree's double-spacing rule
-# eco_route REPORT      detailed route; markers left are read from REPORT, and their nets routed again twice at most
+# eco_route REPORT      detailed route; markers left are read from REPORT, and their nets and the nets of the cells
+#                       near them routed again with another seed, three times at most
 # eco_route_close
 
 proc eco_route_open {file} {
@@ -53,11 +54,12 @@ proc eco_clear_ndr {} {
 
 # A pin without an access point stops the router with DRT-1231 (in r11 and r12 on the same untouched scan enable of
 # the packer, ten minutes in): its cell's nets lose their wires too, and the route starts again.
-proc eco_route_once {report} {
+proc eco_route_once {report {seed ""}} {
   set block [ord::get_db_block]
+  if {$seed eq ""} { set seed $::env(OR_SEED) }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1} \
+    set failed [catch {detailed_route -output_drc $report -or_seed $seed -droute_end_iter 64 -verbose 1} \
       message]
     set output [utl::teeStringEnd]
     if {!$failed} return
@@ -72,14 +74,19 @@ proc eco_route_once {report} {
   }
 }
 
-# markers in the router's report, and the signal and clock nets named in them
+# markers in the router's report, the signal and clock nets named in them, and their boxes in database units
 proc eco_marker_nets {report} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set nets [dict create]
+  set boxes {}
   set markers 0
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+    }
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     foreach source [regexp -all -inline {net:\S+} $sources] {
       set name [string range $source 4 end]
@@ -90,20 +97,58 @@ proc eco_marker_nets {report} {
     }
   }
   close $file
-  return [list $markers [dict values $nets]]
+  return [list $markers [dict values $nets] $boxes]
+}
+
+# the signal and clock nets of the cells within reach (database units) of any of the boxes
+proc eco_nets_near {boxes reach} {
+  set bin [expr {max(10 * $reach, 10 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {($x1 - $reach) / $bin}]} {$bx <= ($x2 + $reach) / $bin} {incr bx} {
+      for {set by [expr {($y1 - $reach) / $bin}]} {$by <= ($y2 + $reach) / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $box
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getBBox]
+    set key "[expr {[$cell xMin] / $bin}],[expr {[$cell yMin] / $bin}]"
+    if {![dict exists $bins $key]} continue
+    foreach box [dict get $bins $key] {
+      lassign $box x1 y1 x2 y2
+      if {[$cell xMax] < $x1 - $reach || [$cell xMin] > $x2 + $reach} continue
+      if {[$cell yMax] < $y1 - $reach || [$cell yMin] > $y2 + $reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  return [dict values $nets]
 }
 
 # In r11's ECO the router stopped working on its last 580 markers after five passes, since they involved wires that
-# it kept as they were: the nets in the markers that are left lose their wires and are routed again.
+# it kept as they were: the nets in the markers that are left lose their wires and are routed again. In r13's first
+# ECO round that was not enough: 959 markers, on M2 and M3 under the record buffer where 87 new buffers and 5,300
+# rerouted nets met, came back exactly, twice, since the same nets routed again with the same seed give the same
+# wires. So each try also frees the nets of every cell that overlaps a marker, then within one row height and two
+# of one (a trial on r13's base layout with its markers: 1,976, 4,900 and 7,351 nets), and routes with another seed.
 proc eco_route {report} {
   eco_route_once $report
-  for {set round 1} {$round <= 2} {incr round} {
-    lassign [eco_marker_nets $report] markers nets
+  set row [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [eco_marker_nets $report] markers nets boxes
     if {$markers == 0} return
     set count 0
-    foreach net $nets { incr count [eco_destroy $net] }
-    utl::info FLW 974 "$markers markers left: $count nets in them are routed again"
-    eco_route_once $report
+    foreach net [concat $nets [eco_nets_near $boxes [expr {($round - 1) * $row}]]] { incr count [eco_destroy $net] }
+    utl::info FLW 974 "$markers markers left: $count nets in them and near them are routed again"
+    eco_route_once $report [expr {$::env(OR_SEED) + $round}]
   }
 }
 
