@@ -128,5 +128,16 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - 0
      - 72,853 cells, 52.9% of the core
 
+   * - r13_clean_build
+     - 3dcfd9d (RTL), 9c77181 and 86aac7f (flow)
+     - ``make signoff`` from a fresh clone: base flow to GDS (try 4), one ECO round; try 5 from global route
+       running; partial sign-off of the base layout
+     - -49.5 (global route +15.1; after ECO round 1 -166.1)
+     - -2,048.6
+     - -3.0, 20 endpoints (final report -8.35)
+     - 0
+     - 0 on the base layout, 959 after ECO round 1
+     - 72,746 cells, 53% of the core (17,533 um2)
+
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It is written by ``signoff run
 signoff/wfe.toml --record`` and read by the command's ``record`` check.
