@@ -662,7 +662,7 @@ its pin edges, the even macro in MY on the west and the odd macro in R0 on the e
 The port registers of each pair are placed in its channel. Six soft placement blockages cover the gaps between banks
 that no pin edge faces (between the two bank pairs of each row, and in line with each bank between the two bank
 rows), so that only buffers are placed there. The gap between the buffer pairs, 5.4 um wide and closed at the north
-edge, takes a hard placement blockage: no cell is placed in it.
+edge, has no rows and takes a hard placement blockage: no cell is placed in it.
 
 Regions
 -------
