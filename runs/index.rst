@@ -130,9 +130,9 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
 
    * - r13_clean_build
      - 3dcfd9d (RTL), 9c77181 and 86aac7f (flow)
-     - ``make signoff`` from a fresh clone: base flow to GDS (try 4), one ECO round; try 5 from global route
-       running; partial sign-off of the base layout
-     - -49.5 (global route +15.1; after ECO round 1 -166.1)
+     - ``make signoff`` from a fresh clone: base flow to GDS (try 4), one ECO round, base flow again from global
+       route (try 5); partial sign-off of try 4's base layout
+     - -49.5 (global route +15.1; after ECO round 1 -166.1; try 5 -91.0, global route +40.7)
      - -2,048.6
      - -3.0, 20 endpoints (final report -8.35)
      - 0

@@ -7,9 +7,8 @@ repository: round 1 of its ECO ran an earlier script, edited while it ran. r13 i
 SIGNOFF_FLAGS=--record`` from a fresh clone, with ``build/`` linked to an empty cache folder, at the pinned thread
 counts (8 for the flow, 12 for the ECO's router, 7 for each of the two sign-off runs, which run side by side). Every
 fix at its cause that r11 and r12 found is in the tree stage first; the post-route ECO repairs what routing leaves.
-Synthesis reads the RTL of commit 3dcfd9d, as in r11 and r12. The run is not finished: the base flow and one ECO
-round are done, a second base route is running (try 5 below), and neither revision has reached its views or a
-recorded sign-off. **Neither revision is signed off, and release 1.0 is not cut.**
+Synthesis reads the RTL of commit 3dcfd9d, as in r11 and r12. The run is not finished: the base flow is done twice
+(tries 4 and 5 below) and one ECO round once, and neither revision has reached its views or a recorded sign-off. **Neither revision is signed off, and release 1.0 is not cut.**
 
 Tries and restarts
 ==================
@@ -47,9 +46,10 @@ inputs' content had not changed and ran the rest again.
        ECO round 1 made setup worse (-166.1 ps) and left 959 router markers; stopped as the ``wfe_zvo`` synthesis
        began
    * - 5 (86aac7f)
-     - global route, detailed route, final report, then the rest (running)
-     - global route repairs with 60 ps of setup margin (``flow/scripts/grt_margin.tcl``); the ECO's long-net rule
-       leaves repeaters alone and the marker reroute takes the nets around each marker with another seed
+     - global route, detailed route, final report; ECO round 1 running
+     - global route repairs with 60 ps of setup margin (``flow/scripts/grt_margin.tcl``): +40.7 ps at global route,
+       -91.0 ps extracted (below). The ECO's long-net rule leaves repeaters alone and the marker reroute takes the
+       nets around each marker with another seed
 
 Findings of r11 and r12, and what r13 shows
 ===========================================
@@ -269,8 +269,43 @@ route (stage time 1,068 s, try 4: 826 s):
      - 17,533 um2
      - 17,584 um2, 53%
 
-Its detailed route was running when this record was written; the ECO, ``wfe_zvo``, views and sign-off follow in the
-same ``make signoff``, which goes on from the last completed stage.
+After the detailed route (0 markers) and the final report, the margin had made things worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, final report (slow corner for setup)
+     - try 4
+     - try 5
+   * - setup at SS
+     - -49.5 ps, TNS -2,048.6 ps
+     - -91.0 ps, TNS -3,150.1 ps
+   * - hold
+     - -8.35 ps
+     - -2.99 ps
+   * - port-register skew at SS, ``clk`` (the flow's estimate)
+     - 41.9 ps (sign-off: 31.2 ps)
+     - 51.9 ps (sign-off not run)
+   * - largest register clock-pin slew at SS
+     - 61.4 ps (sign-off at TT: 58.27 ps)
+     - 60.7 ps
+
+Global route to extraction lost 131.7 ps on the worst path instead of 64.6: the margin did not move the extraction
+gap, it widened it. The worst path is the same kind as in try 4, ``u_aligner.shift_select[29]`` to
+``u_out_slice.m_axis_tdata``, and shows two causes that a margin does not reach::
+
+    launch  clk -> clkbuf_leaf_7_clk -> u_aligner.u_plan_gate -> three BUFx12f levels -> shift_select[29]/CLK  about 352 ps
+    capture clk -> clkbuf_leaf_7_clk -> u_out_slice.u_out_gate -> three levels -> m_axis_tdata[...]/CLK  about 309 ps
+    place9727 (BUFx2) drives 35.3 fF (try 4: 23.4 fF) at 153 ps slew; the AND2 behind it takes 82 ps     -91.0 ps
+
+The aligner's plan gate's tree clocks the launching registers about 43 ps after the output slice's tree clocks the
+capturing ones, against the path, on the paths that cross the record buffer; and a repair buffer of the global route
+drives a wire that grew when routed. Both are for the next try: the skew between the two gated trees (the capture side
+holds port registers, so the launch side is the one to move), and the long repair nets, before any margin. The
+margin of ``grt_margin.tcl`` is to go again in that try.
+
+When this record was written, ``make signoff`` had gone on to the ECO's first round on try 5's base layout; the
+``wfe_zvo`` ECO, views and sign-off follow in the same command, which goes on from the last completed stage.
 
 Report excerpts
 ---------------
@@ -333,7 +368,9 @@ Against r12
 Still open
 ==========
 
-- Setup, hold and slew of the base revision: try 5 (global-route margin) and the ECO with its new long-net and
-  marker rules, not yet run to the end.
+- Setup, hold and slew of the base revision. Attempts so far: ECO round 1 on try 4 (worse, -166.1 ps), a 60 ps
+  global-route margin in try 5 (worse, -91.0 ps extracted). Next: the 43 ps of clock skew against the paths from the
+  aligner's plan-gate tree to the output slice's tree, and the repair nets that grow when routed; the ECO with its
+  new long-net and marker rules has not yet finished a round.
 - ``wfe_zvo`` on the new base layout, the views of both revisions from r13, and the recorded sign-off runs of both.
 - Release 1.0: not cut.

@@ -51,9 +51,12 @@ typical views only, so every timing, power and IR-drop figure that includes them
 **The design is not signed off, and release 1.0 is not cut.** Run r13 is the first build of both revisions from a
 fresh clone by `make signoff`, with every fix that r11 and r12 found put in at its cause. It is not finished: its
 base layout (try 4) meets every clock item of the sign-off command with no post-route repair, and misses setup by
-49.5 ps, hold by 3.0 ps and the slew limit on 15 pins; its first ECO round made setup worse and left router markers,
-and its fifth try (global route repaired with 60 ps of setup margin, a stricter long-net rule and a new marker
-reroute in the ECO) was running when this README was written. The `wfe_zvo` ECO, the views of both revisions and the
+49.5 ps, hold by 3.0 ps and the slew limit on 15 pins; its first ECO round made setup worse (-166.1 ps) and left
+router markers. A fifth try, with global route repaired at 60 ps of setup margin, came out worse after extraction
+(-91.0 ps), and its paths show two causes that a margin does not reach: about 43 ps of clock skew against the paths
+from the aligner's plan-gate tree to the output slice's tree, and repair nets that grow when routed. The ECO round on
+that layout, with a stricter long-net rule and a new reroute of leftover markers, was running when this README was
+written. The `wfe_zvo` ECO, the views of both revisions and the
 recorded sign-off runs of r13 have not run. The last recorded sign-off runs are r12's (below).
 
 Closed: the specification and reference model, the RTL at full size, the self-checking testbench (coverage 100% of
