@@ -28,7 +28,7 @@ STAGE_FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,core_size.tcl pins.tcl sca
 	check_macros.tcl tap_gap.tcl pdn.tcl check_supply.tcl)
 STAGE_PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 STAGE_CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl clock_report.tcl clock_leaf_split.tcl)
-STAGE_GRT_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,grt_margin.tcl grt_report.tcl clock_report.tcl)
+STAGE_GRT_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,grt_report.tcl clock_report.tcl)
 STAGE_FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,final_report.tcl clock_report.tcl)
 STAGE_ECO_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_leaf_split.tcl eco_port_leaves.tcl eco_long_nets.tcl \
 	eco_route.tcl clock_report.tcl final_report.tcl)
@@ -50,10 +50,9 @@ cts: place
 	$(STAGE) cts --after place --inputs $(STAGE_CTS_INPUTS) --outputs '$(FLOW_RESULTS)/4_*' -- $(ORFS) cts
 
 # global route on its own, so that the tree is judged on its parasitics (grt_report.tcl) before the detailed route
-# grt_margin.tcl sets the margins of its repair, larger than the tree stage's (run r13)
 grt: cts
 	$(STAGE) grt --after cts --inputs $(STAGE_GRT_INPUTS) --outputs '$(FLOW_RESULTS)/5_1_*' \
-		-- $(ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(FLOW_SCRIPTS)/grt_margin.tcl 5_1_grt
+		-- $(ORFS) 5_1_grt
 
 route: grt
 	$(STAGE) route --after grt --outputs '$(FLOW_RESULTS)/5_2_*' '$(FLOW_RESULTS)/5_3_*' '$(FLOW_RESULTS)/5_route.*' \
