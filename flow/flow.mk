@@ -74,7 +74,9 @@ ECO_ROUNDS ?= 1
 ECO_CORES ?= 12
 ECO_RESULTS = $(FLOW_BASE)/eco
 FINAL_RESULTS = $(ECO_RESULTS)
-ECO_ROUND = $(ORFS) NUM_CORES=$(ECO_CORES)
+# The repair sees no parasitics on the nets that it and the slew rule create, so it works to 10 ps of setup margin
+# rather than the configuration's 3 ps.
+ECO_ROUND = $(ORFS) NUM_CORES=$(ECO_CORES) ECO_SETUP_MARGIN=10
 ECO_VARIANTS = $(addprefix eco,$(shell seq 1 $(ECO_ROUNDS)))
 ECO_CHAIN = base $(ECO_VARIANTS)
 ECO_LAST = eco$(ECO_ROUNDS)

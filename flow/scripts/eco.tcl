@@ -42,6 +42,9 @@ set clock_nets [concat $clock_nets [move_port_registers $block 0.95 30]]
 source $::env(WFE_SCRIPTS)/eco_long_nets.tcl
 utl::info FLW 976 "[buffer_long_nets BUFx4_ASAP7_75t_SL 0 30 60] buffers on long connections"
 
+# long nets over 280 ps of slew at the slow corner get a repeater every 35 um (eco_long_nets.tcl)
+utl::info FLW 978 "[buffer_slow_loads BUFx4_ASAP7_75t_SL 280 30 35] buffers on slow nets"
+
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

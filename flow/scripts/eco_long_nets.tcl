@@ -69,3 +69,74 @@ proc buffer_long_nets {master slack_limit reach_um slew_limit {stage_limit 100} 
   }
   return $count
 }
+
+# Long nets whose slew at the slow corner exceeds slew_limit get repeaters. On r13's base layout the 15 pins over
+# the slew limit (up to 462 ps against 320) sat on nets of 42 to 116 um, where the far end of the wire sets the slew;
+# the ECO's repair_design, which sees no parasitics of its own on the extracted database (EST-0027), left them.
+# Buffers go on the line from the driver to the farthest slow load, one every segment_um, each taking the loads
+# beyond it; a driver whose own output is over the limit (a scan flop, which repair may not resize) gets one more
+# buffer beside it for the loads that stay on its net. buffer_slow_loads returns the number of buffers inserted.
+proc buffer_slow_loads {master slew_limit reach_um segment_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set count 0
+  set work {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    set box [$db_net getTermBBox]
+    if {[$box dx] + [$box dy] <= $reach} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [eco_pin_location $driver] dx dy
+    set far ""
+    set far_distance 0
+    set far_slew 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew <= $slew_limit} continue
+      lassign [eco_pin_location $load] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $far_distance} {
+        set far $load
+        set far_distance $distance
+        set far_slew $slew
+      }
+    }
+    if {$far eq "" || $far_distance <= $reach} continue
+    lappend work [list $net $driver $far $far_distance $far_slew [get_property $driver slew_max]]
+  }
+
+  foreach item $work {
+    lassign $item net driver far far_distance far_slew driver_slew
+    lassign [eco_pin_location $driver] dx dy
+    lassign [eco_pin_location $far] lx ly
+    set segments [expr {int(ceil($far_distance / double($segment_um * $dbu)))}]
+    set inserted 0
+    for {set i [expr {$segments - 1}]} {$i >= 1} {incr i -1} {
+      set fraction [expr {double($i) / $segments}]
+      set loads {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [eco_pin_location $load] x y
+        if {abs($x - $dx) + abs($y - $dy) > $fraction * $far_distance} { lappend loads $load }
+      }
+      set x [expr {($dx + $fraction * ($lx - $dx)) / $dbu}]
+      set y [expr {($dy + $fraction * ($ly - $dy)) / $dbu}]
+      insert_buffer -buffer_cell $master -net $net -load_pins $loads -location [list $x $y] \
+        -buffer_name "eco_slew_$count" -net_name "eco_slew_net_$count"
+      incr count
+      incr inserted
+    }
+    if {$driver_slew > $slew_limit} {
+      insert_buffer -buffer_cell $master -net $net -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+        -buffer_name "eco_slew_$count" -net_name "eco_slew_net_$count"
+      incr count
+      incr inserted
+    }
+    utl::info FLW 977 [format "%s: %d buffers, slowest load %.1f um from the driver at %.0f ps, driver at %.0f ps" \
+      [get_full_name $net] $inserted [expr {$far_distance / double($dbu)}] $far_slew $driver_slew]
+  }
+  return $count
+}
