@@ -70,7 +70,7 @@ final: route
 # eco2 and so on; the variant eco, the final base layout, is a copy of the last, so that a round added later keeps
 # the rounds before it.
 # The detailed route of an ECO takes the whole die in its first pass, so it runs on twelve threads, pinned.
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 2
 ECO_CORES ?= 12
 ECO_RESULTS = $(FLOW_BASE)/eco
 FINAL_RESULTS = $(ECO_RESULTS)
@@ -91,14 +91,19 @@ eco-round:
 	cp $(FLOW_BASE)/$(TO)/6_1_fill.sdc $(FLOW_BASE)/$(TO)/6_final.sdc
 	$(ECO_ROUND) FLOW_VARIANT=$(TO) do-6_report do-gds
 
-# eco_target VARIANT,FROM,STAGE_BEFORE
+# Rounds after the first repair hold to 8 ps. In its session r13's first round read +3.0 ps of hold, and after
+# routing sign-off read -15.0 ps at FF on 64 endpoints: a net that a new buffer cuts keeps its old parasitics in the
+# session, so the wire that the buffer took over still counts on the driver's side.
+ECO_LATER_HOLD_MARGIN = 8
+
+# eco_target VARIANT,FROM,STAGE_BEFORE,SETTINGS
 define eco_target
 $(1): $(3)
 	$$(STAGE) $(1) --after $(3) --inputs $$(STAGE_ECO_INPUTS) \
 		--outputs $$(FLOW_BASE)/$(1) $$(FLOW_WORK)/logs/asap7/wfe/$(1) $$(FLOW_WORK)/reports/asap7/wfe/$(1) \
-		-- $$(MAKE) --no-print-directory eco-round FROM=$(2) TO=$(1)
+		-- $$(MAKE) --no-print-directory eco-round FROM=$(2) TO=$(1) $(4)
 endef
-$(foreach i,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_target,$(word $(i),$(ECO_VARIANTS)),$(word $(i),$(ECO_CHAIN)),$(if $(filter 1,$(i)),final,$(word $(i),$(ECO_CHAIN))))))
+$(foreach i,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_target,$(word $(i),$(ECO_VARIANTS)),$(word $(i),$(ECO_CHAIN)),$(if $(filter 1,$(i)),final,$(word $(i),$(ECO_CHAIN))),$(if $(filter 1,$(i)),,ECO_HOLD_MARGIN=$(ECO_LATER_HOLD_MARGIN)))))
 
 eco: $(ECO_LAST)
 	$(STAGE) eco --after $(ECO_LAST) --outputs $(FLOW_BASE)/eco $(FLOW_WORK)/logs/asap7/wfe/eco \
