@@ -45,9 +45,33 @@ utl::info FLW 976 "[buffer_long_nets BUFx4_ASAP7_75t_SL 0 30 60] buffers on long
 # long nets over 280 ps of slew at the slow corner get a repeater every 35 um (eco_long_nets.tcl)
 utl::info FLW 978 "[buffer_slow_loads BUFx4_ASAP7_75t_SL 280 30 35] buffers on slow nets"
 
+# A repair stops with RSZ-0074 on a net whose global route the incremental router holds only in part (r13, second
+# round: u_aligner.shift_select[29]'s net, route to 1 of 4 pins). That net and its cells are then left as they are,
+# and the repair runs again.
+proc repair_around_partial_routes {args} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\].* and net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    set net [get_nets $name]
+    set_dont_touch $net
+    foreach pin [get_pins -of_objects $net] {
+      set_dont_touch [get_cells -of_objects $pin]
+    }
+    utl::warn FLW 979 "net $name and its cells left out of the repair (RSZ-0074), repair again"
+  }
+  error "repair stopped on partial routes ten times"
+}
+
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_around_partial_routes repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_around_partial_routes repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells may move in legalisation. Every other cell is locked, since a neighbour moved
 # under its routed wires breaks them.
