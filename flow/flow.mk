@@ -70,7 +70,7 @@ final: route
 # eco2 and so on; the variant eco, the final base layout, is a copy of the last, so that a round added later keeps
 # the rounds before it.
 # The detailed route of an ECO takes the whole die in its first pass, so it runs on twelve threads, pinned.
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 ECO_CORES ?= 12
 ECO_RESULTS = $(FLOW_BASE)/eco
 FINAL_RESULTS = $(ECO_RESULTS)
@@ -91,7 +91,7 @@ eco-round:
 	cp $(FLOW_BASE)/$(TO)/6_1_fill.sdc $(FLOW_BASE)/$(TO)/6_final.sdc
 	$(ECO_ROUND) FLOW_VARIANT=$(TO) do-6_report do-gds
 
-# Rounds after the first repair hold to 8 ps. In its session r13's first round read +3.0 ps of hold, and after
+# Rounds after the first repair hold to 8 ps (not in use: r13's second round stopped in its global route, GRT-0116). In its session r13's first round read +3.0 ps of hold, and after
 # routing sign-off read -15.0 ps at FF on 64 endpoints: a net that a new buffer cuts keeps its old parasitics in the
 # session, so the wire that the buffer took over still counts on the driver's side.
 ECO_LATER_HOLD_MARGIN = 8

@@ -46,10 +46,15 @@ inputs' content had not changed and ran the rest again.
        ECO round 1 made setup worse (-166.1 ps) and left 959 router markers; stopped as the ``wfe_zvo`` synthesis
        began
    * - 5 (86aac7f)
-     - global route, detailed route, final report; ECO round 1 running
+     - global route, detailed route, final report; ECO round 1 (stopped)
      - global route repairs with 60 ps of setup margin (``flow/scripts/grt_margin.tcl``): +40.7 ps at global route,
        -91.0 ps extracted (below). The ECO's long-net rule leaves repeaters alone and the marker reroute takes the
-       nets around each marker with another seed
+       nets around each marker with another seed. The ECO round was stopped by the end of the session
+   * - 6 (37ec706, 3387e44, 0634115, 51efa52)
+     - global route, detailed route, final report; ECO rounds 1 and 2; then the rest of ``make signoff``
+     - the global-route margin removed again: the base layout came out bit for bit as try 4's. ECO round 1 with a
+       repeater rule for slow nets; round 2, added after round 1, stopped once on RSZ-0074 (87 s in) and ran again
+       with a retry around partial global routes, which changed ``eco.tcl`` and so ran round 1 again (same result)
 
 Findings of r11 and r12, and what r13 shows
 ===========================================
@@ -330,6 +335,64 @@ Global route of try 4 (final congestion report, after the repair's incremental r
     M6        568651   131275   23.09%   0
     M7        572462    29198    5.10%   0
     Total    4252200  1052383   24.75%   0
+
+Try 6
+=====
+
+The margin went again (37ec706), since it widened the gap between global route and extraction. With the stage keys
+unchanged up to the tree, global route, detailed route and the final report ran again and gave try 4's base layout
+exactly: the final netlist is byte for byte the same (MD5 ``cc62984f...``), and the final report reads -49.50 ps as
+before (stage times 776 s, 4,296 s and 316 s). The next attempt at setup, hold and slew is therefore the post-route
+ECO alone, on extracted parasitics.
+
+The slew misses of the base layout were long nets (42 to 116 um) whose far end sets the slew: ``wire25008`` is a
+BUFx6f driving 66.6 um to one load at 462 ps. The ECO's ``repair_design`` does not see them, since the database
+carries only the SPEF and the resizer estimates no wires of its own (EST-0027). The ECO now puts a BUFx4 repeater
+every 35 um on the line from the driver to the farthest load over 280 ps, and one beside a driver whose own output is
+over the limit (a scan flop, which the repair may not resize); this is ``buffer_slow_loads`` in
+``flow/scripts/eco_long_nets.tcl``. The repair works to 10 ps of setup margin, since the nets that the ECO creates
+have no parasitics in its session (3387e44).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round 1 of try 6
+     - Figure
+   * - start (extracted base)
+     - setup -49.5 ps, TNS -2,048.6 ps, hold -7.7 ps (the session's figure, both corners loaded), 15 slew misses
+   * - clock leaves over 45 ps at SS
+     - 3 leaves, 13 pins to 4 new leaf buffers
+   * - long connections on failing paths
+     - none under the stage rule
+   * - repeaters on slow nets
+     - 40 on 26 nets
+   * - repair
+     - 3 slew buffers, 78 resized, 1 cloned, 71 hold buffers
+   * - route
+     - 190 cells new, resized or moved, 3,039 with their neighbours, 5,190 nets routed again; 0 router markers
+       after the first passes, no marker reroute; 1,384 s for the round
+   * - sign-off after the round (partial run: slack, clocks, electrical, routing)
+     - setup -24.8 ps (8 of 19,976 endpoints, TNS -41.8 ps); hold -15.0 ps at FF (64 endpoints), -3.0 ps at TT;
+       electrical pass (no slew miss); clocks pass (port-register skew 32.4 ps, clock-pin slew 39.96 ps at TT);
+       routing pass
+
+The repeaters cleared every slew miss and the repair halved the setup miss. Hold came out worse than in the session
+(+3.0 ps there): the worst path, ``u_packer.held[485]`` to ``u_packer.wr_data[229]``, already carries a hold buffer
+of the round. A net that a new buffer cuts keeps its old parasitics in the session, so the wire that the buffer took
+over still counts on the driver's side and the path looks longer there than it is. The remaining setup misses are a
+clock-gate enable of the aligner (``u_aligner.g_entry[2].g_part[2].u_entry_gate``) and the output slice's data,
+behind fanout-13 and repair-buffered wires of 30 to 45 fF.
+
+Round 2 repairs hold to 8 ps (``ECO_LATER_HOLD_MARGIN`` in ``flow/flow.mk``, 0634115). It stopped 87 s in::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_aligner.shift_select\[29\]$_DFF_P_/QN' and net
+    '_007922_' at grid (190095, 93195): found route to 1 pins, expected 4
+
+The incremental global route holds only part of that net's route after round 1 rerouted it. The repair now leaves
+such a net and its cells alone and runs again (51efa52). Because ``eco.tcl`` is an input of every round, round 1 ran
+again too, with the same result.
+
+ROUND2
 
 Against r12
 ===========
