@@ -392,7 +392,15 @@ The incremental global route holds only part of that net's route after round 1 r
 such a net and its cells alone and runs again (51efa52). Because ``eco.tcl`` is an input of every round, round 1 ran
 again too, with the same result.
 
-ROUND2
+The second run of round 2 went past the repair (in the session, after the retry: setup +2.3 ps, hold +8.0 ps, 64
+hold buffers, 7 cells resized, 1 cloned) and stopped when its incremental global route ended::
+
+    [INFO FLW-0971] 323 cells new, resized or moved, 4301 cells with their neighbours, 5729 nets to route again
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The router wrote no congestion report before it stopped, so the overflow was not located. A third run of round 2
+would have changed ``eco.tcl`` again and so run round 1 a third time; it did not fit the time left, and the run went
+on with one round (``ECO_ROUNDS`` back to 1, fab56d5). Round 1's layout is the final base layout of r13.
 
 Against r12
 ===========
