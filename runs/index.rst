@@ -129,15 +129,15 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - 72,853 cells, 52.9% of the core
 
    * - r13_clean_build
-     - 3dcfd9d (RTL), 9c77181 and 86aac7f (flow)
-     - ``make signoff`` from a fresh clone: base flow to GDS (try 4), one ECO round, base flow again from global
-       route (try 5); partial sign-off of try 4's base layout
-     - -49.5 (global route +15.1; after ECO round 1 -166.1; try 5 -91.0, global route +40.7)
-     - -2,048.6
-     - -3.0, 20 endpoints (final report -8.35)
+     - 3dcfd9d (RTL), fab56d5 (flow)
+     - ``make signoff`` from a fresh clone in six tries: base flow to GDS, post-route ECO, the wfe_zvo ECO, views and
+       recorded sign-off of both revisions
+     - -24.8 (base layout -49.5; global route +15.1; try 5 with a 60 ps margin -91.0)
+     - -41.8
+     - -15.0, 64 endpoints (base layout -3.0)
      - 0
-     - 0 on the base layout, 959 after ECO round 1
-     - 72,746 cells, 53% of the core (17,533 um2)
+     - 0 on the base revision
+     - 72,865 cells, 52.2% of the core
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It is written by ``signoff run
 signoff/wfe.toml --record`` and read by the command's ``record`` check.

@@ -7,8 +7,10 @@ repository: round 1 of its ECO ran an earlier script, edited while it ran. r13 i
 SIGNOFF_FLAGS=--record`` from a fresh clone, with ``build/`` linked to an empty cache folder, at the pinned thread
 counts (8 for the flow, 12 for the ECO's router, 7 for each of the two sign-off runs, which run side by side). Every
 fix at its cause that r11 and r12 found is in the tree stage first; the post-route ECO repairs what routing leaves.
-Synthesis reads the RTL of commit 3dcfd9d, as in r11 and r12. The run is not finished: the base flow is done twice
-(tries 4 and 5 below) and one ECO round once, and neither revision has reached its views or a recorded sign-off. **Neither revision is signed off, and release 1.0 is not cut.**
+Synthesis reads the RTL of commit 3dcfd9d, as in r11 and r12. The run took six tries; the last (try 6) built both
+revisions to GDS with their views and recorded sign-off runs. **Neither revision is signed off.** The base revision
+misses setup by 24.8 ps and hold by 15.0 ps after three attempts at them, and release 1.0 is cut from this run with
+those items open.
 
 Tries and restarts
 ==================
@@ -402,46 +404,81 @@ The router wrote no congestion report before it stopped, so the overflow was not
 would have changed ``eco.tcl`` again and so run round 1 a third time; it did not fit the time left, and the run went
 on with one round (``ECO_ROUNDS`` back to 1, fab56d5). Round 1's layout is the final base layout of r13.
 
+The rest of ``make signoff``
+============================
+
+With ``ECO_ROUNDS`` at 1 the chain went on from round 1's layout: the views of the base revision (216 s), the
+``wfe_zvo`` synthesis (114 s) and ECO, its views, and the recorded sign-off runs of both revisions, each with the own
+scripts. The base revision's run::
+
+    SIGNOFF OPEN wfe (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+    OPEN  slack        34 of 39 items passed
+            fail setup/func/SS: -0.024833 ns ... 8 of 19976 endpoints miss, by 0.04175 ns in all
+            fail hold/func/FF: -0.015 ns ... 64 of 19931 endpoints miss, by 0.1567 ns in all
+    PASS  clocks, electrical, routing, drc, lvs, ir, power, equiv, rtl, bench, coverage, mutants and the rest
+
+The own scripts on the base revision::
+
+    PASS scan shift ...: 8 chains, 9347 flops, each pattern out after exactly its chain length
+    PASS x-propagation on RTL and .../eco/6_final.v: no control output unknown after reset
+    PASS SLVT share ...: 12.2% of 72865 standard cells, limit 25%
+    PASS floorplan figures ...: utilisation 52.2% (start target 48%), clk slow insertion 343 ps, skew 152 ps
+
+ZVO_SECTION
+
 Against r12
 ===========
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (sign-off)
      - r12 (r11's layout, four ECO rounds)
-     - r13 try 4, base layout, no ECO
+     - r13 base layout, no ECO (try 4 and 6)
+     - r13 final (try 6, ECO round 1)
    * - built from the repository
      - no (round 1 ran an earlier script)
      - yes, by ``make signoff`` in a clone
-   * - port-register skew, sign-off
+     - yes
+   * - port-register skew
      - 54.2 ps at SS, 1 of 833 over
      - 31.2 ps, none over
-   * - clock-pin slew at TT, sign-off
+     - 32.4 ps, none over
+   * - clock-pin slew at TT
      - 40.8 ps (after the ECO's leaf split, 79 buffers)
-     - 58.27 ps (no ECO)
+     - 58.27 ps
+     - 39.96 ps (4 leaf buffers)
    * - setup at SS
      - +4.7 ps
      - -49.5 ps, 124 endpoints
+     - -24.8 ps, 8 endpoints
    * - hold at FF
      - +1.8 ps
      - -3.0 ps, 20 endpoints
+     - -15.0 ps, 64 endpoints
    * - slew over 320 ps
      - none
      - 15 pins
+     - none (worst 277 ps)
    * - router markers
      - 0
      - 0
-   * - design area, final report
-     - 17,584 um2 (r11's base), 53%
-     - 17,533 um2, 53%
+     - 0
+   * - sign-off verdict
+     - OPEN, open: clocks
+     - partial run
+     - OPEN, open: slack
+   * - cells placed and routed
+     - 72,853
+     - 72,746
+     - 72,865
 
 Still open
 ==========
 
-- Setup, hold and slew of the base revision. Attempts so far: ECO round 1 on try 4 (worse, -166.1 ps), a 60 ps
-  global-route margin in try 5 (worse, -91.0 ps extracted). Next: the 43 ps of clock skew against the paths from the
-  aligner's plan-gate tree to the output slice's tree, and the repair nets that grow when routed; the ECO with its
-  new long-net and marker rules has not yet finished a round.
-- ``wfe_zvo`` on the new base layout, the views of both revisions from r13, and the recorded sign-off runs of both.
-- Release 1.0: not cut.
+- Setup and hold of the base revision, after three attempts: -24.8 ps setup on 8 endpoints and -15.0 ps hold at FF on
+  64 (``signoff/pending``). A next attempt would put the second ECO round through (its incremental global route
+  stopped on GRT-0116 with no congestion report, so the overflow is still to be located), or time the nets that a
+  round creates before routing it.
+- ZVO_OPEN
+- Release 1.0 is cut from this run, not signed off.
