@@ -35,8 +35,8 @@ no phase relation between the two clocks in ``func``. Every input, the clocks in
 clock pin.
 
 The insertion delay below is measured from an ideal edge at the clock pin, without a pin driver and without
-derates, in the sessions that write the timing models from the database of run r12 (the base layout after its
-post-route ECO). It is the delay that the models carry in their arcs. The latest clock pin of ``clk`` is an aligner
+derates, in the sessions that wrote the timing models from the database of run r12 (the base layout after its
+post-route ECO). The committed models now come from r13, whose figures were not read out into this table. It is the delay that the models carry in their arcs. The latest clock pin of ``clk`` is an aligner
 window-entry flop at SS and a record buffer macro at TT and FF.
 
 .. list-table::
@@ -379,8 +379,8 @@ customer's host library has not yet approved the mode, so both revisions are del
 while CTRL.enable is 0 and STATUS.idle is 1: CTRL written 0x0002 reads back 0x0002 on ``wfe_zvo`` and 0x0000 on
 ``wfe``.
 
-The committed views of ``wfe`` are built from the r12 database, those of ``wfe_zvo`` from its ECO on that database.
-Neither revision has passed sign-off; the open items are listed in the README.
+The committed views of ``wfe`` are built from the final base database of run r13, those of ``wfe_zvo`` from its ECO
+on that database. Neither revision has passed sign-off; the open items are listed in the README.
 
 Views
 =====
@@ -446,7 +446,7 @@ library is named after the revision and corner (``wfe_SS``, ``wfe_zvo_SS``), and
 The abstracts and models are committed under ``views/wfe`` and ``views/wfe_zvo``, each beginning with a comment
 that names its generator. ``make views-update`` copies the built ones there, and sign-off compares the committed
 copies with a fresh build (Liberty figures within 1% or 0.5 ps). The views of ``wfe`` built twice from the r07
-database were the same to the byte. Those committed now come from r12.
+database were the same to the byte. Those committed now come from r13.
 
 What the views leave out
 ------------------------

@@ -49,9 +49,9 @@ them is an estimate.
 ## Status
 
 **The design is not signed off.** Release 1.0 is cut from run r13, the clean build of both revisions from a fresh
-clone, with the two timing misses of the base revision and ZVO_STATUS_SHORT listed in `signoff/pending`. The base
-revision passes every other check of the sign-off command (28 of 29 groups; the clock tree, slew, routing, DRC, LVS
-and IR drop among them) and every own script.
+clone, with the setup and hold misses of both revisions listed in `signoff/pending`. On the base revision 28 groups
+of the sign-off command pass (the clock tree, slew, routing, DRC, LVS and IR drop among them), slack is open and five
+do not apply; every own script passes.
 
 The timing misses stood through three attempts (the record of r13 gives each): an ECO round on the base layout,
 whose long-net rule made setup worse (-166.1 ps); global route repaired with 60 ps of setup margin, which read
@@ -70,7 +70,9 @@ layout again byte for byte, the hand-off views of both revisions, and the projec
 shift, four-state x-propagation, SLVT share, utilisation and clock figures, latency), each shown to fail on a bad
 input. The 11-cycle latency is met with no cycle to spare at `LANES` 4.
 
-Open: setup and hold of the base revision (above); ZVO_STATUS_OPEN.
+Open: setup and hold of both revisions (above; `wfe_zvo` carries the base layout's misses), and 27 router markers
+on the `wfe_zvo` layout round its new cells, which three reroutes did not clear. The sign-off command's routing and LVS
+checks pass on that layout, and so does its DRC check, which ran the deck on 72 of 360 windows.
 
 RTL freeze is declared at commit 590bd28. Later RTL changes, each with its reason in runs r07 and r11, keep every
 port cycle-exact (the port trace replays unchanged): the aligner's entry gates and shift-select copies, and
@@ -87,7 +89,8 @@ lines and 98.9% of branches and every mutant caught.
 Its layout is the ECO of `make zvo` on the base revision's final database. On r13's database it added 105 cells and
 moved none (goal at most 250): the new CTRL bit joins the ungated leaf of CTRL.enable and scan chain 4, the write
 logic of CTRL.enable is copied for the new bit, and the zero tests of the lane lengths are new cells in free sites.
-ZVO_LAYOUT
+On r13's database it was routed in the ECO's own session, with 27 router markers left (above), and its sign-off run
+reads the base layout's setup and hold misses and passes everything else.
 
 ## Release 1.0
 
@@ -96,7 +99,7 @@ Release 1.0 is cut at the commit that adds this section, from run r13: the base 
 runs ended:
 
     SIGNOFF OPEN wfe (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
-    ZVO_VERDICT
+    SIGNOFF OPEN wfe_zvo (not signed off): 29 passed; open: slack; not applicable: antenna, levels, faults, record
 
 The open items, with their best figures and causes, are the rows of `signoff/pending`. The own scripts passed on
 both revisions. `signoff run --release` was not run, since nothing may be open under it. The record of the run is
