@@ -22,8 +22,8 @@ holds no cell.
 ## Targets and results
 
 Figures come from the recorded sign-off run of r13 on the base revision (records in [runs/](runs/index.rst)): its
-final layout, built by `make signoff` in a fresh clone from commit fab56d5 (RTL of commit 3dcfd9d), unless the row
-names another source. The macros have typical views only, so every timing, power and IR-drop figure that includes
+final layout, built in a fresh clone by the targets of `make signoff` at commit fab56d5 (RTL of commit 3dcfd9d),
+unless the row names another source. The macros have typical views only, so every timing, power and IR-drop figure that includes
 them is an estimate.
 
 | Target | Limit | Measured | Source |
@@ -40,7 +40,7 @@ them is an estimate.
 | starting utilisation | 48% at RTL freeze | 48.3% at the floorplan, 52.2% final | floorplan figures, r13 |
 | SLVT share | <= 25% | 12.2% of 72,865 cells | own script, r13 |
 | static IR drop | <= 3% per rail | VDD 1.61%, VSS 1.32% (estimate) | r13 sign-off |
-| signal layers | M1 to M7 | M2 to M7, no router marker, routing, DRC and LVS checks passed | r13 sign-off |
+| signal layers | M1 to M7 | M2 to M7, no router marker, routing and LVS checks passed, DRC passed on 72 of 360 windows | r13 sign-off |
 | scan and clock gating | 8 chains, gating throughout | 8 chains of 9,347 flops in all, shift simulation passes | own script, r13 |
 | RTL match | every register proved | 9,715 of 9,719 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | r13 sign-off |
 | cell count | estimate 47,000; planned size 58,000 at LANES 4 (specification) | 58,593 synthesized; 72,865 placed and routed | r13 |
@@ -58,13 +58,13 @@ whose long-net rule made setup worse (-166.1 ps); global route repaired with 60 
 -91.0 ps after extraction; and the ECO with repeaters on slow nets, whose first round took setup from -49.5 to
 -24.8 ps and cleared every slew miss but left hold at -15.0 ps, and whose second round stopped in its incremental
 global route (GRT-0116). Their cause is the record buffer: the aligner wraps round it, so its paths into the output
-slice and into its own clock gates cross the macros on long wires, and global route reads those wires 35 to 65 ps
-faster than extraction does.
+slice and into its own clock gates cross the macros on long wires, and the parasitics that each repair works with
+(global route's, or the ECO session's for the nets it creates) read those paths 35 to 65 ps faster than extraction.
 
 Closed: the specification and reference model, the RTL at full size, the self-checking testbench (coverage 100% of
 lines and 98.9% of branches, every mutant caught, passing on the synthesised and final netlists), the RTL match,
 the constraints of both modes, the flow with its own floorplan, grid, scan, clock-tree and repair hooks, the clock
-tree built whole in its stage (port-register skew and clock-pin slew pass with no repair after routing), the
+tree built whole in its stage (port-register skew and clock-pin slew pass on the base layout before any ECO), the
 flow's stages kept by content, so that a stopped `make signoff` goes on from its last stage and gave try 4's base
 layout again byte for byte, the hand-off views of both revisions, and the project's own sign-off scripts (scan
 shift, four-state x-propagation, SLVT share, utilisation and clock figures, latency), each shown to fail on a bad
