@@ -35,9 +35,9 @@ no phase relation between the two clocks in ``func``. Every input, the clocks in
 clock pin.
 
 The insertion delay below is measured from an ideal edge at the clock pin, without a pin driver and without
-derates, in the sessions that wrote the timing models from the database of run r12 (the base layout after its
-post-route ECO). The committed models now come from r13, whose figures were not read out into this table. It is the delay that the models carry in their arcs. The latest clock pin of ``clk`` is an aligner
-window-entry flop at SS and a record buffer macro at TT and FF.
+derates, in the sessions that write the timing models from the final base database of run r13 (the base layout
+after its post-route ECO), rising edges. It is the delay that the models carry in their arcs. The latest clock pin
+of ``clk`` is a packer write-data flop at SS and TT and an aligner window-entry flop at FF.
 
 .. list-table::
    :header-rows: 1
@@ -49,28 +49,28 @@ window-entry flop at SS and a record buffer macro at TT and FF.
      - ``ring_clk``, mean (ps)
      - ``ring_clk``, earliest to latest pin (ps)
    * - SS
-     - 293.3
-     - 218.7 to 409.4
-     - 101.1
-     - 94.2 to 107.7
+     - 278.6
+     - 223.2 to 386.8
+     - 101.3
+     - 94.0 to 108.0
    * - TT
-     - 224.5
-     - 171.3 to 309.5
-     - 77.0
-     - 72.0 to 81.9
+     - 214.1
+     - 173.7 to 301.9
+     - 77.1
+     - 71.7 to 82.0
    * - FF
-     - 185.5
-     - 144.1 to 259.7
+     - 177.5
+     - 144.9 to 252.8
      - 63.2
-     - 59.4 to 67.0
+     - 59.0 to 67.0
 
-The views of ``wfe_zvo``, written the same way from its ECO database, differ by less than 1 ps: ``clk`` means 293.6,
-224.7 and 185.6 ps at SS, TT and FF (218.8 to 409.5, 171.3 to 309.9 and 144.2 to 260.0 ps from earliest to latest
+The views of ``wfe_zvo``, written the same way from its ECO database, differ by less than 1 ps: ``clk`` means 278.9,
+214.4 and 177.8 ps at SS, TT and FF (223.3 to 386.9, 173.8 to 301.9 and 144.9 to 252.9 ps from earliest to latest
 pin), and ``ring_clk`` as above. The ECO adds one flop on an existing leaf of ``clk`` and moves no clock cell.
 
 The top balances its own stream and ring registers against the mean arrival of the corner that it times. With
 the driver and the 5% derate of the block's SDC, the figures of r07 were 249.9 to 438.0 ps for ``clk`` at SS; those
-of r11 and r12 were not read out.
+of r11 to r13 were not read out.
 
 Resets
 ======
