@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
 
+# the builder's delay buffers out, since clock_balance.tcl balances the whole tree on the timer's own delays
+source $::env(WFE_SCRIPTS)/clock_balance.tcl
+utl::info FLW 989 "[remove_builder_delay_buffers $block] builder delay buffers removed"
+
 # net at the top of a buffer chain
 proc buffer_root {net} {
   while {1} {
@@ -107,6 +111,11 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
 utl::info FLW 963 "$count register clock pins on leaf buffers of their own"
 estimate_parasitics -placement
 
+# leaves brought together before the port registers are judged against their clock's mean
+level_mixed_clock_nets $block BUFx4_ASAP7_75t_L 12
+estimate_parasitics -placement
+balance_clock $block clk BUFx4_ASAP7_75t_L 29 3
+
 # Port registers far from their clock's mean move to a nearby leaf of the same clock gate that is clocked nearer
 # it, or, late behind a gate with no such leaf and over sign-off's bound, to a strong leaf buffer of their own beside
 # the gate. It is the ECO's procedure (eco_port_leaves.tcl) with the port registers of every timed port found by
@@ -115,6 +124,8 @@ estimate_parasitics -placement
 source $::env(WFE_SCRIPTS)/eco_port_leaves.tcl
 set moved [move_port_registers $block [expr {2.0 / 3.0}] 30 1.0]
 utl::info FLW 965 "port registers moved: [llength $moved] clock nets changed"
+estimate_parasitics -placement
+balance_clock $block clk BUFx4_ASAP7_75t_L 29 2
 
 # port budgets against the final leaves
 source $::env(WFE_SDC)
