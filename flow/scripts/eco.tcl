@@ -16,10 +16,14 @@ proc slacks {stage} {
 
 slacks "routed"
 
-# cells as routed, to find what the repair changes
+# cells and net pin counts as routed, to find what the steps below change
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  dict set net_pins $net [$net getITermCount]
 }
 
 # repair on the extracted parasitics inside an incremental global route, so that untouched nets keep their guides
@@ -69,9 +73,41 @@ proc repair_around_partial_routes {args} {
   error "repair stopped on partial routes ten times"
 }
 
+# Nets that the steps above created or changed get fresh estimates, and every other net keeps its extracted
+# parasitics. The estimator starts only now, since an edit made while it runs leaves it with invalid nets that stop
+# the repair (EST-0104). From here the repair estimates each net that it changes.
+set sta_nets [dict create]
+foreach net [get_nets *] {
+  dict set sta_nets [sta::sta_to_db_net $net] $net
+}
+set estimated 0
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
+}
+foreach net [$block getNets] {
+  if {[dict exists $net_pins $net] && [dict get $net_pins $net] == [$net getITermCount]} continue
+  if {![dict exists $sta_nets $net] || [$net getSigType] in {POWER GROUND}} continue
+  est::estimate_parasitic_net [dict get $sta_nets $net]
+  incr estimated
+}
+utl::info FLW 984 "$estimated changed nets estimated, the others extracted"
+slacks "before repair"
+
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_around_partial_routes repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_around_partial_routes repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+slacks "repaired"
+
+# the session's slack on its worst endpoints, set beside the extracted slack by the final report
+set session_slack [open $::env(REPORTS_DIR)/6_eco_session_slack.txt w]
+foreach {check delay} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    puts $session_slack [format "%s %s %.2f" $check [get_full_name $pin] [get_property $path slack]]
+  }
+}
+close $session_slack
 
 # Only new and resized cells may move in legalisation. Every other cell is locked, since a neighbour moved
 # under its routed wires breaks them.
@@ -138,6 +174,7 @@ dict for {name inst} $touched {
 }
 utl::info FLW 971 "[llength $changed_cells] cells new, resized or moved, [dict size $touched] cells with their\
   neighbours, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+# congestion is reported rather than fatal (GRT-0116), so that its report is written and the router can clear it
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 eco_route_finish $::env(REPORTS_DIR)/6_eco_drc.rpt

@@ -17,3 +17,30 @@ sta::redirect_file_end
 
 source $::env(WFE_SCRIPTS)/clock_report.tcl
 clock_report $::env(REPORTS_DIR)/6_final_clock.rpt
+
+# after an ECO round: its session's slack on its worst endpoints beside the extracted slack
+set session_file $::env(REPORTS_DIR)/6_eco_session_slack.txt
+if {[file exists $session_file]} {
+  set input [open $session_file]
+  set report [open $::env(REPORTS_DIR)/6_eco_correlation.rpt w]
+  puts $report [format "%-5s %-60s %9s %9s %9s" check endpoint session extracted difference]
+  set worst 0.0
+  set count 0
+  foreach line [split [string trim [read $input]] "\n"] {
+    lassign $line check name session
+    set delay [dict get {setup max hold min} $check]
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} { set endpoint [get_ports -quiet $name] }
+    if {[llength $endpoint] != 1} { utl::error FLW 985 "endpoint $name of the ECO session not found" }
+    set path [lindex [find_timing_paths -path_delay $delay -to $endpoint -group_path_count 1] 0]
+    set extracted [get_property $path slack]
+    set difference [expr {$extracted - $session}]
+    set worst [expr {max($worst, abs($difference))}]
+    incr count
+    puts $report [format "%-5s %-60s %9.2f %9.2f %9.2f" $check $name $session $extracted $difference]
+  }
+  close $input
+  puts $report [format "%d endpoints, largest difference %.2f ps" $count $worst]
+  close $report
+  utl::info FLW 986 [format "ECO session against extraction: %d endpoints, largest difference %.2f ps" $count $worst]
+}
