@@ -12,12 +12,11 @@ set_false_path -from [get_ports test_mode]
 # clocks at the shift rate, so the flow gives its paths the shift-mode budget and not 941 ps
 set_max_delay 8000 -from [get_ports scan_en]
 
-# Repair splits nets of more than 24 loads, so that no long repair net keeps its far loads behind most of its
-# resistance. In r07 such nets lost up to 60 ps from global route to extraction.
+# repair splits nets of more than 24 loads, so that no long net keeps its far loads behind most of its resistance
 set_max_fanout 24 [current_design]
 
-# The flow repairs hold into the macros with 20 ps more than sign-off asks. In r07 their input pins lost about
-# 12 ps from global route to extraction, and the column banks' own clock buffers put their capture late.
+# hold into the macros is repaired with 20 ps more than sign-off asks, since their input pins lose about 12 ps from
+# global route to extraction and the column banks' clock buffers put their capture late
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_register_clock == 1"]
   set_clock_uncertainty -hold 28 $macro_clocks

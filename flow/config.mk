@@ -70,11 +70,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WFE_SCRIPTS)/post_cts.tcl
 
 # timing repair
-# the worst paths of r07 lost 37 ps on average from global route to extraction, and the post-route repair
-# takes what the margin leaves
+# the worst paths lose 37 ps on average from global route to extraction, and the post-route repair takes what the
+# margin leaves
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 5
-# r07 came out of detailed route with 30 pins up to 6% over the slew limit, so repair keeps 15% clear of it
+# repair keeps 15% clear of the slew limit, since detailed routing adds up to 6% at the worst pins
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
 

@@ -62,14 +62,9 @@ final: route
 	$(STAGE) final --after route --inputs $(STAGE_FINAL_INPUTS) \
 		--outputs '$(FLOW_RESULTS)/6_*' $(FLOW_LOGS)/6_report.log -- $(ORFS) finish
 
-# Post-route ECO in rounds, each a flow variant of its own: the routed database repaired on its extracted
-# parasitics, its changed nets routed again and the result extracted. A round splits clock leaves over 45 ps of slew,
-# moves port registers clocked far from their group's mean, buffers long connections on failing paths and repairs
-# slew, setup and hold (eco.tcl). Run r12 needed four rounds on r11's layout, whose tree the ECO rebuilt in part;
-# with the tree built whole in its own stage the number is set from the layout. The rounds are the variants eco1,
-# eco2 and so on; the variant eco, the final base layout, is a copy of the last, so that a round added later keeps
-# the rounds before it.
-# The detailed route of an ECO takes the whole die in its first pass, so it runs on twelve threads, pinned.
+# post-route ECO in rounds (eco.tcl), each a flow variant of its own from eco1 on. The variant eco is a copy of the
+# last round, so that a round added later keeps the rounds before it.
+# The detailed route of an ECO takes the whole die in its first pass, so it runs on twelve threads.
 ECO_ROUNDS ?= 1
 ECO_CORES ?= 12
 ECO_RESULTS = $(FLOW_BASE)/eco
@@ -91,9 +86,9 @@ eco-round:
 	cp $(FLOW_BASE)/$(TO)/6_1_fill.sdc $(FLOW_BASE)/$(TO)/6_final.sdc
 	$(ECO_ROUND) FLOW_VARIANT=$(TO) do-6_report do-gds
 
-# Rounds after the first repair hold to 8 ps (not in use: r13's second round stopped in its global route, GRT-0116). In its session r13's first round read +3.0 ps of hold, and after
-# routing sign-off read -15.0 ps at FF on 64 endpoints: a net that a new buffer cuts keeps its old parasitics in the
-# session, so the wire that the buffer took over still counts on the driver's side.
+# rounds after the first repair hold to 8 ps, since a net that a new buffer cuts keeps its old parasitics in the
+# session and the round reads hold better than sign-off does. Later rounds are not in use, since a second round
+# stops in its global route (GRT-0116).
 ECO_LATER_HOLD_MARGIN = 8
 
 # eco_target VARIANT,FROM,STAGE_BEFORE,SETTINGS

@@ -27,8 +27,8 @@ views-wfe_zvo: zvo
 
 # The models are written from the integration SDC without its port drivers and loads. write_timing_model
 # counts the clock port's driving cell into every arc, and with parasitics read it keeps set_load in the
-# clock-to-output arcs and adds the top's load on top (27 ps at 10 fF and SS on the r07 database). Each corner gets a session of its
-# own, because with several corners loaded the fast model took the slow clock-to-output. The kit has one set
+# clock-to-output arcs and adds the top's load on top. Each corner gets a session of its own, since with several
+# corners loaded the fast model takes the slow clock-to-output. The kit has one set
 # of extraction rules, so the SPEF of every corner is one file.
 views-build:
 	rm -rf $(VIEWS)/$(REVISION)

@@ -1,15 +1,5 @@
-# Clock leaves that reach across a macro get a buffer of their own on the far side.
-#
-# In run r11 the tree builder left the leaf buffers of the aligner's quarter-entry gates in the 5 um channel between
-# two record buffer macros, with flops on both sides. The routed leaf wires went round the macros on M2 and M3, and
-# 315 clock pins came to 262 ps of slew at TT, where the placement estimate had seen a short straight wire. Run r12
-# repaired that after routing, by slew on the extracted parasitics (split_clock_leaves, in the ECO: 436 pins moved to
-# 79 new leaf buffers). The tree stage now does it by geometry, before any wire is routed (split_blocked_clock_leaves,
-# in post_cts.tcl): a register pin behind a macro as seen from its leaf buffer moves. Either way a moved pin goes,
-# with its selected neighbours on the same side of every macro, to a new leaf buffer beside them, which hangs on the
-# net above the leaf driver; that net runs on the upper clock layers over the macros.
-#
-# Both return the nets whose pins changed: the parent nets, the split leaves and the new leaves.
+# clock leaves that reach across a macro get a buffer on the far side, hung on the net above the leaf driver, which
+# runs on the upper clock layers over the macros
 
 # boxes of the macros at least min_height high, grown by halo (both in database units)
 proc clock_leaf_macro_boxes {block halo {min_height 0}} {
@@ -55,7 +45,7 @@ proc clock_leaf_nets {block} {
   return $leaves
 }
 
-# The post-route ECO: register clock pins over slew_limit (ps, the slow corner) on the extracted parasitics.
+# post-route ECO, by slew at the slow corner on the extracted parasitics
 proc split_clock_leaves {block master_name slew_limit {reach_um 12.0}} {
   set selected [dict create]
   foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
@@ -64,9 +54,8 @@ proc split_clock_leaves {block master_name slew_limit {reach_um 12.0}} {
   return [clock_leaf_split $block $master_name $selected $reach_um "with pins over $slew_limit ps of slew"]
 }
 
-# Registers of the kit: flops and latches. A clock gate's or a buffer's input on a tree net is never moved: in r13's
-# first tree trials the rule took every sink, so upper tree nets were split too, and the output slice's gate came
-# to hang behind a new BUFx4 (97 ps at SS), which left 639 endpoints 535 ps short at global route.
+# flops and latches of the kit. A clock gate's or a buffer's input on a tree net is not moved, since splitting an
+# upper tree net puts a whole gated tree behind a new leaf buffer.
 proc clock_leaf_register {master} {
   set name [$master getName]
   foreach pattern {SDF* DFF* DHL* DLL* ASYNC_DFF*} {
@@ -75,13 +64,9 @@ proc clock_leaf_register {master} {
   return 0
 }
 
-# The tree stage (post_cts.tcl): register clock pins that lie behind a macro at least min_height_um high as seen from
-# their leaf buffer, so that the box spanned by buffer and pin overlaps the macro (with half a micron of halo). A
-# placement estimate runs the wire straight across the macro; the router takes it round (run r11: 262 ps at TT on
-# 315 pins behind the 84 um record buffer macros, which stand against the north edge, so the way round is by their
-# south end). The column banks, 33.6 um high with channels on every side, are left out: with them, a trial on r11's
-# placement moved 1,080 pins to 290 new buffers, loaded the nets above the leaves and put the port registers' mean
-# arrival 103 ps later at SS, with 87 ps of spread.
+# tree stage, by geometry before any wire is routed. The placement estimate runs a leaf wire straight across a macro,
+# and the router takes it round the record buffer by its south end. The column banks are left out by min_height_um,
+# since they have channels on every side and splitting round them loads the nets above the leaves.
 proc split_blocked_clock_leaves {block master_name min_height_um {reach_um 12.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set boxes [clock_leaf_macro_boxes $block [expr {$dbu / 2}] [expr {$min_height_um * $dbu}]]

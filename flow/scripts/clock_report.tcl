@@ -1,8 +1,5 @@
-# Clock pins of the registers on the timed paths of the ports, by clock: a dict from clock name to pins.
-# The ports are found by query, as sign-off finds them: every input and output but the clock sources, with the
-# paths that an input or output delay times. A path under set_max_delay (the resets, scan_en in the flow's SDC)
-# counts for no clock. Run r12's lists named the stream ports and scan_out and left out the registers behind
-# scan_in, and one of those was sign-off's only port skew miss.
+# register clock pins on the timed port paths, by clock, with the ports found by query as sign-off finds them. A path
+# under set_max_delay (the resets, scan_en in the flow's SDC) counts for no clock.
 proc timed_port_registers {} {
   set sources {}
   foreach clock [all_clocks] {

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
-# a trial global route of the placed design, which is not written back
+# global route of the placed design for its congestion report, not written back
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt

@@ -2,9 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_routed.odb 6_routed.sdc
 set block [ord::get_db_block]
 
-# parasitics of the routed wires at both corners, from the final report's extraction
-# After an extraction in this session, the detailed route saw every old wire as a conflict (run r10, 1.7 million
-# markers in its first pass), and with the SPEF read it did not.
+# parasitics of the routed wires at both corners, read from the final report's SPEF, since after an extraction in
+# this session the detailed route sees every old wire as a conflict
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
 }
@@ -49,9 +48,8 @@ utl::info FLW 976 "[buffer_long_nets BUFx4_ASAP7_75t_SL 0 30 60] buffers on long
 # long nets over 280 ps of slew at the slow corner get a repeater every 35 um (eco_long_nets.tcl)
 utl::info FLW 978 "[buffer_slow_loads BUFx4_ASAP7_75t_SL 280 30 35] buffers on slow nets"
 
-# A repair stops with RSZ-0074 on a net whose global route the incremental router holds only in part (r13, second
-# round: u_aligner.shift_select[29]'s net, route to 1 of 4 pins). That net and its cells are then left as they are,
-# and the repair runs again.
+# a repair stops with RSZ-0074 on a net whose global route the incremental router holds only in part, so that net
+# and its cells are left as they are and the repair runs again
 proc repair_around_partial_routes {args} {
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
     utl::teeStringBegin
@@ -135,8 +133,8 @@ foreach inst [$block getInsts] {
   lappend changed_cells $inst
 }
 
-# So do the nets of the cells near a changed one, within 1 um and two rows. A new neighbour can take the access
-# point of a routed pin, and in runs r10 and r11 the router stopped on such a pin (DRT-1231) 35 minutes in.
+# so do the nets of the cells within 1 um and two rows of a changed one, since a new neighbour can take the access
+# point of a routed pin and stop the router (DRT-1231)
 set reach [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows [dict create]

@@ -1,19 +1,6 @@
-# Long connections on failing setup paths get a buffer half way.
-#
-# After r12's second ECO round the worst paths ran from the aligner's cells west of the record buffer macros to
-# cells east of them: u_aligner.shift_select[8] to u_out_slice.m_axis_tdata[59] lost 174 ps in one OA211x2 driving
-# a single load 43 um away across two macros (29.9 fF). The repair did not buffer such nets (RSZ-0075, no buffered
-# net found), so here each connection on a failing path whose load lies more than reach_um from its driver gets a
-# buffer at the middle, which legalisation moves to the nearest free site, in the channel or beside the macro, if the
-# slew at that load exceeds slew_limit (a driver that the wire already slows). The loads of that net within 10 um of
-# the far load move with it. A connection driven by a buffer or an inverter is left alone: those are the repair's own
-# repeaters, already sized for their wire; and so is a connection whose stage, from the driver's input to the load,
-# takes stage_limit or less (100 ps: r12's OA211x2 took 174). In r13's first ECO round the rule took every such
-# connection, put 87 buffers on the failing paths, up to three in a row between repeaters (40 to 45 ps each), and
-# setup went from -49.5 to -166.1 ps; on the same database, without repeaters it still took 40 or more, mostly OR3
-# gates of the aligner's beat data, 31 to 45 um from the output slice.
-#
-# buffer_long_nets returns the number of buffers inserted.
+# a connection on a failing setup path whose load lies more than reach_um from its driver gets a buffer half way,
+# since the repair does not buffer such nets (RSZ-0075). Stages faster than stage_limit and connections driven by
+# the repair's repeaters are left alone, since a buffer there costs more than the wire it cuts.
 
 proc eco_pin_location {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -70,12 +57,9 @@ proc buffer_long_nets {master slack_limit reach_um slew_limit {stage_limit 100} 
   return $count
 }
 
-# Long nets whose slew at the slow corner exceeds slew_limit get repeaters. On r13's base layout the 15 pins over
-# the slew limit (up to 462 ps against 320) sat on nets of 42 to 116 um, where the far end of the wire sets the slew;
-# the ECO's repair_design, which sees no parasitics of its own on the extracted database (EST-0027), left them.
-# Buffers go on the line from the driver to the farthest slow load, one every segment_um, each taking the loads
-# beyond it; a driver whose own output is over the limit (a scan flop, which repair may not resize) gets one more
-# buffer beside it for the loads that stay on its net. buffer_slow_loads returns the number of buffers inserted.
+# long nets over slew_limit at the slow corner get a repeater every segment_um towards the farthest slow load, since
+# repair_design sees no parasitics of its own on the extracted database (EST-0027) and leaves them. A driver over
+# the limit itself, such as a scan flop that repair may not resize, gets one more buffer beside it.
 proc buffer_slow_loads {master slew_limit reach_um segment_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

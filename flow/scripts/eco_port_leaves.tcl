@@ -1,30 +1,3 @@
-# Port registers clocked far from the mean of their group move to a nearby leaf of the same clock gate.
-#
-# The tree hook does this on placement parasitics (post_cts.tcl). After r12's clock leaf split the extracted
-# parasitics showed u_aligner.g_entry[2].g_part[0].part_data[7], a scan chain's last register, 89 ps after the
-# port registers' mean at SS (limit 47.05 ps): its new leaf buffer hangs at the far end of the gate's first net.
-# Here each port register more than a fraction of sign-off's bound from its clock's mean at the slow corner moves to
-# the leaf, within reach_um and under the same gate, whose registers are clocked nearest the mean and inside that
-# fraction of the bound. The registers are every timed port's, found by query (clock_report.tcl); r12's list left out
-# the ones behind scan_in, and its only remaining miss was one of them. A register never changes gate: the leaf's
-# root (the first driver above it that is not a buffer) must be its own. A late register with no such leaf gets a
-# strong leaf buffer (BUFx12f), shared by the registers within reach_um that choose the same net, on the net above
-# its leaf whose estimated arrival lies nearest the mean: beside the gate when that net is a gate's output, else
-# beside the register. On a gated tree that can be the
-# gate's own net, which skips the gated tree's buffers (two stages, 112 ps at SS for part_data[7] in r12's third
-# round, where the buffer always went on the gate's net); on the ungated tree it is the level that the estimate picks
-# (a trial of the tree stage on r13's placement left 12 ungated control registers 50 to 71 ps after the mean, with
-# no leaf nearer it and no gate to hang a buffer on). In r12's first try the buffer was a BUFx4
-# half way to the register: the gate then drove that half of the wire, every register behind it came later, and hold
-# failed by 7.9 ps, while part_data[7] stayed 84 ps over the mean.
-#
-# A leaf buffer of its own is given only to a register more than own_fraction of sign-off's bound from the mean
-# (default: any that the move threshold selects). In the tree stage, with a threshold of two thirds and buffers for
-# any, a trial on r11's placement gave 30 output registers of the output slice a BUFx12f each on the gate's net,
-# and setup repair ended 45 ps short on m_axis_tdata; there only registers over the bound get one.
-#
-# move_port_registers returns the clock nets whose pins changed.
-
 source $::env(WFE_SCRIPTS)/clock_report.tcl
 
 proc eco_buffer_root {net} {
@@ -35,8 +8,7 @@ proc eco_buffer_root {net} {
   }
 }
 
-# The buffers above a register clock pin, leaf first: for each, its database instance, the database net at its
-# input and the arrival at its input at the slow corner, while the driver is a buffer. Read before any edit.
+# buffers above a register clock pin, leaf first, with the net and slow-corner arrival at each input
 proc clock_chain {pin} {
   set chain {}
   set net [get_nets -of_objects $pin]
@@ -52,12 +24,14 @@ proc clock_chain {pin} {
   return $chain
 }
 
+# a port register more than fraction of sign-off's bound from its clock's mean moves to a leaf of the same clock gate
+# within reach_um that is clocked nearer the mean. A late register with no such leaf gets a strong leaf buffer only
+# when it is more than own_fraction of the bound out, since each such buffer loads the gate's net and costs setup.
 proc move_port_registers {block fraction reach_um {own_fraction 0}} {
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
-  # Arrivals are read only after a timing update: a pin's arrival asked of a graph that the last edit left without
-  # one crashed the timer (signal 11).
+  # a timing update first, since asking a pin's arrival of a graph that an edit left stale crashes the timer
   sta::worst_slack -max
 
   # mean arrival at the register clock pins of each leaf, and where its driver stands
@@ -112,9 +86,8 @@ proc move_port_registers {block fraction reach_um {own_fraction 0}} {
     }
     if {$best eq ""} {
       set late [expr {$arrival > $mean}]
-      # a late register with no such leaf: a strong leaf buffer, on the net above its leaf whose estimated arrival
-      # lies nearest the mean. The estimate is the
-      # arrival at a buffer's input on that net plus the delay of the register's own leaf stage.
+      # the net above the leaf whose estimate lies nearest the mean, the estimate being the arrival at that net
+      # plus the register's leaf stage
       set tap_net ""
       if {$late && $offset > $own_fraction * $limit_ps / $fraction && [llength $chain]} {
         set stage [expr {$arrival - [lindex $chain 0 2]}]
@@ -150,9 +123,8 @@ proc move_port_registers {block fraction reach_um {own_fraction 0}} {
         set tap [odb::dbInst_create $block $tap_master "[$inst getName]_port_clock_buffer"]
         [$tap findITerm A] connect $tap_net
         [$tap findITerm Y] connect $best
-        # beside the clock gate when the net is a gate's output, so that the new buffer drives the long wire and
-        # not the gate (r13's tree trial: with the buffer at the register, u_length.g_slot[12].slot[8] came 66 ps
-        # after the mean against an estimate of 32); beside the register on a net that a buffer drives
+        # beside the clock gate when the gate drives the net, so that the new buffer and not the gate drives the
+        # long wire, and otherwise beside the register
         set gate [$tap_net getFirstOutput]
         if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
           $tap setLocation {*}[[$gate getInst] getLocation]

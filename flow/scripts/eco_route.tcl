@@ -1,14 +1,4 @@
-# Detailed routing of an ECO on a routed database, shared by the post-route ECO (eco.tcl) and the wfe_zvo ECO
-# (eco_zvo.tcl), each in the session of its incremental global route.
-#
-# eco_route_open FILE   names of the nets whose wires are destroyed go to FILE
-# eco_destroy NET       destroys the net's wires
-# eco_destroy_cell INST [KEEP_CLOCK]
-#                       destroys the wires of the cell's nets, clock nets kept if asked; returns the count
-# eco_clear_ndr         every net drops the tree's double-spacing rule
-# eco_route REPORT      detailed route; markers left are read from REPORT, and their nets and the nets of the cells
-#                       near them routed again with another seed, three times at most
-# eco_route_close
+# ECO detailed route on a routed database, run in the session of the ECO's incremental global route
 
 proc eco_route_open {file} {
   set ::eco_rerouted [open $file w]
@@ -37,11 +27,8 @@ proc eco_destroy_cell {inst {keep_clock 0}} {
   return $count
 }
 
-# With the rule, a router session on the routed database flagged clock nets against VSS and VDD on M1 and M2 that
-# the router could not clear: 372 of the 580 markers left by r11's ECO, and 632 of 780 in the wfe_zvo trial, where
-# they lay on the roots of gated trees all over the die, far more nets than its 102 new cells touch. With the rule
-# dropped, r12's second round routed to no marker. The rule is the tree builder's choice, and sign-off's deck checks
-# the kit's spacing.
+# the tree's double-spacing rule is dropped, since with it the router flags clock nets against VSS and VDD on M1 and
+# M2 that it cannot clear. The rule is the tree builder's choice, and sign-off's deck checks the kit's spacing.
 proc eco_clear_ndr {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -52,8 +39,8 @@ proc eco_clear_ndr {} {
   utl::info FLW 973 "$count nets without the tree's non-default rule from here on"
 }
 
-# A pin without an access point stops the router with DRT-1231 (in r11 and r12 on the same untouched scan enable of
-# the packer, ten minutes in): its cell's nets lose their wires too, and the route starts again.
+# a pin without an access point stops the router with DRT-1231, so its cell's nets lose their wires too and the
+# route starts again
 proc eco_route_once {report {seed ""}} {
   set block [ord::get_db_block]
   if {$seed eq ""} { set seed $::env(OR_SEED) }
@@ -133,12 +120,9 @@ proc eco_nets_near {boxes reach} {
   return [dict values $nets]
 }
 
-# In r11's ECO the router stopped working on its last 580 markers after five passes, since they involved wires that
-# it kept as they were: the nets in the markers that are left lose their wires and are routed again. In r13's first
-# ECO round that was not enough: 959 markers, on M2 and M3 under the record buffer where 87 new buffers and 5,300
-# rerouted nets met, came back exactly, twice, since the same nets routed again with the same seed give the same
-# wires. So each try also frees the nets of every cell that overlaps a marker, then within one row height and two
-# of one (a trial on r13's base layout with its markers: 1,976, 4,900 and 7,351 nets), and routes with another seed.
+# the router leaves markers on wires that it keeps, so the nets in the markers left lose their wires and are routed
+# again. Each round also frees the nets of the cells on the markers, then within one and two row heights of them,
+# and takes another seed, since the same nets with the same seed give the same wires.
 proc eco_route {report} {
   eco_route_once $report
   set row [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]

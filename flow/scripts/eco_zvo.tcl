@@ -200,10 +200,9 @@ while {$grown} {
   }
 }
 
-# The write logic is copied twice, once for CTRL.enable with the refusal on its data input and once for the new
-# register. The original cells stay as they are: a cell of them may feed other logic as well (on r12's base layout
-# one of them also drove _079459_), and the frozen placement counts a removed cell as a change. The one that drove
-# CTRL.enable's D is then read by nothing.
+# the write logic is copied twice, for CTRL.enable with the refusal on its data input and for the new register. The
+# original cells stay, since one of them may feed other logic too and the frozen placement counts a removed cell as a
+# change, and the cell that drove CTRL.enable's D is left unread.
 proc copy_write_logic {on_path enable_leaf_pins data_leaves own_n data_net prefix} {
   set copies [dict create]
   set index 0
@@ -486,10 +485,9 @@ dict for {name net} $changed {
 utl::info FLW 990 "$added cells added, $moved moved, [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_zvo_congestion.rpt
 
-# The router runs in this session, after the incremental global route, as in the post-route ECO (eco_route.tcl).
-# Routed in a session of its own from the written database (r12's first wfe_zvo layout), the wires held short-edged
-# M2 segments that the GDS writer joined away, so 13 shapes of the database were missing from the GDS and lvs
-# failed; the post-route ECO, routed in its own session, had none.
+# detailed route in this session, after the incremental global route. Routed in a session of its own from the
+# written database, the wires keep short-edged M2 segments that the GDS writer joins away, and LVS fails on the
+# missing shapes.
 source $::env(WFE_SCRIPTS)/eco_route.tcl
 eco_route_open $::env(REPORTS_DIR)/6_eco_zvo_rerouted.txt
 eco_route_finish $::env(REPORTS_DIR)/6_eco_zvo_drc.rpt

@@ -1,8 +1,4 @@
-# Signal connections that cross a record buffer macro (the macros at least 50 um high), read on a placed database:
-# a driver and a load whose spanned box overlaps the macro. Writes the count, the count over 30 um and the longest
-# twenty with their cells, to judge whether the aligner's logic is split by the record buffer (run r12: every
-# failing path of its second ECO round ran through one such connection, 43 um across macros 1 and 2).
-# Usage: ORFS 'run' with ODB_FILE set to the database and CROSSINGS to the report file.
+# signal connections across a record buffer macro, to judge whether the record buffer splits the aligner's logic
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -55,8 +55,8 @@ for {set pair 0} {$pair < 2} {incr pair} {
   place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}]] -location [list [expr {$x + $ram_width + $ram_channel}] $buffer_bottom] -orientation R0
 }
 
-# soft blockages over the pinless gaps between the banks, so that logic stays in the channels they face; each of
-# those gaps is open at both ends
+# soft blockages over the pinless gaps between the banks, which are open at both ends, so that logic stays in the
+# channels they face
 set gaps {}
 for {set row 0} {$row < 2} {incr row} {
   set y [expr {$array_bottom + $row * ($bank_height + $bank_gap)}]
@@ -73,10 +73,8 @@ foreach gap $gaps {
   create_blockage -region $gap -soft
 }
 
-# a hard blockage over the pinless gap between record buffer macros 1 and 2: it is 5.4 um wide, 84 um deep and closed
-# at the north edge, so a cell in it is reached only from its south end. In run r11 the tree builder legalised the
-# leaf buffers of the aligner's gated nets into it under the soft blockage, with their registers on both sides of
-# the macros, and the leaf wires went round them.
+# a hard blockage over the pinless gap between record buffer macros 1 and 2, since the tree builder legalises leaf
+# buffers into it under a soft one and the gap is closed at the north edge, so a cell there is reached from the south
 set x [expr {$buffer_left + 2 * $ram_width + $ram_channel}]
 create_blockage -region [list $x $buffer_bottom [expr {$x + $ram_gap}] $core_top]
 

@@ -31,9 +31,9 @@ proc scan_leaves {block} {
 }
 set leaves [scan_leaves $block]
 
-# each macro clock pin gets its own string of strong buffers from the net above the nearest leaf buffer of
-# its clock, one every 40 um and the last at the pin. On a shared leaf its 25 fF pin came 40 to 260 ps after
-# the flops, and the nearest ungated leaf lies up to 90 um from a record buffer macro.
+# each macro clock pin gets a string of strong buffers from the net above the nearest leaf buffer of its clock, one
+# every 40 um and the last at the pin, since its 25 fF pin on a shared leaf is clocked well after the flops and the
+# nearest ungated leaf lies up to 90 um from a record buffer macro
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set count 0
@@ -81,15 +81,15 @@ set ::clock_tree_built 1
 source $::env(WFE_SDC)
 estimate_parasitics -placement
 
-# Register pins behind a record buffer macro as seen from their leaf buffer move to new leaf buffers on their own side
-# (clock_leaf_split.tcl). The builder does not cluster the sinks of the aligner's 64-register gated nets, and in run
-# r11 their leaf wires went round the record buffer macros after routing.
+# register pins behind a record buffer macro as seen from their leaf buffer move to new leaf buffers on their side,
+# since the builder does not cluster the sinks of the aligner's 64-register gated nets and their routed leaf wires
+# go round the macros
 source $::env(WFE_SCRIPTS)/clock_leaf_split.tcl
 split_blocked_clock_leaves $block BUFx4_ASAP7_75t_L 50
 estimate_parasitics -placement
 
-# a register that the builder left on a trunk gets a leaf buffer of its own, since the trunk's slew at its
-# pin reached 108 ps at the slow corner
+# a register that the builder leaves on a trunk gets a leaf buffer, since the trunk's slew at its pin is far over
+# 45 ps at the slow corner
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set count 0
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
@@ -116,11 +116,8 @@ level_mixed_clock_nets $block BUFx4_ASAP7_75t_L 12
 estimate_parasitics -placement
 balance_clock $block clk BUFx4_ASAP7_75t_L 29 3
 
-# Port registers far from their clock's mean move to a nearby leaf of the same clock gate that is clocked nearer
-# it, or, late behind a gate with no such leaf and over sign-off's bound, to a strong leaf buffer of their own beside
-# the gate. It is the ECO's procedure (eco_port_leaves.tcl) with the port registers of every timed port found by
-# query, at two thirds of sign-off's bound (31 ps at clk). A trial of the tree stage on r11's placement with moves to leaves alone left three
-# registers behind scan_in and a chain tail 103 to 142 ps after the mean at SS.
+# port registers more than two thirds of sign-off's bound from their clock's mean move to a nearer leaf of their
+# gate, and those over the bound with no such leaf get a strong leaf buffer (eco_port_leaves.tcl)
 source $::env(WFE_SCRIPTS)/eco_port_leaves.tcl
 set moved [move_port_registers $block [expr {2.0 / 3.0}] 30 1.0]
 utl::info FLW 965 "port registers moved: [llength $moved] clock nets changed"

@@ -1,8 +1,6 @@
-# After the tap cells (POST_TAPCELL_TCL): the rows in the pinless gap between record buffer macros 1 and 2 go, with
-# the end caps and taps in them. The gap is 5.4 um wide, 84 um deep and closed at the north edge; the row halo
-# leaves 3.24 um of rows in it, and a cell there is reached only from its south end. In run r11 the tree builder
-# legalised leaf buffers into it (under a soft blockage) with their registers on both sides of the macros. A hard
-# placement blockage over the gap alone fails the placement check on its end caps (DPL-0004, run r13's first try).
+# the rows in the pinless gap between record buffer macros 1 and 2 go, with their end caps and taps, since the tree
+# builder legalises leaf buffers there and a cell in the gap is reached only from its south end. A hard placement
+# blockage over the gap alone fails the placement check on those end caps (DPL-0004).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rams {}
@@ -17,7 +15,7 @@ set removed_cells 0
 for {set i 0} {$i < 3} {incr i} {
   set west [[lindex $rams $i] getBBox]
   set east [[lindex $rams [expr {$i + 1}]] getBBox]
-  # only the narrow gap between the pairs; the channels between the macros of a pair face their pins
+  # only the narrow gap between the pairs, since the channels within a pair face their pins
   if {[$east xMin] - [$west xMax] > 10 * $dbu} continue
   # the cells that stand between the two macros
   set between {}
