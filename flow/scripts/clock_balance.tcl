@@ -193,9 +193,9 @@ proc level_mixed_clock_nets {block master_name reach_um} {
   utl::info FLW 991 "$nets clock nets with registers beside tree cells: $moved register pins moved to $buffers leaf buffers"
 }
 
-# Leaves of one clock are brought up to its latest register leaf by delay buffers at the highest node whose
-# leaves are all early. The builder's own balancing estimates gated subtrees from its characterization, and in
-# run r13 left the leaves of small gated groups up to 85 ps after those of large ones.
+# Leaves of one clock are brought up to its latest register leaf by delay buffers at the highest node whose leaves
+# are all early. The builder's own balancing estimates gated subtrees from its characterization and leaves small
+# gated groups far behind large ones. step is one BUFx4 stage at the slow corner, so no leaf passes the target.
 proc balance_clock {block clock_port master_name step passes} {
   global clock_balance_latest clock_balance_leaves clock_balance_count
   set master [[ord::get_db] findMaster $master_name]
