@@ -47,8 +47,14 @@ if {[info exists ::env(FIGURES_CORNER)]} {
     write_spef $work/$corner.spef
     read_spef $work/$corner.spef
     set parasitics extracted
-  } else {
+  } elseif {[grt::have_routes]} {
     source $platform/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global route"
+  } else {
+    # clock wires as the tree stage estimates them
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "estimated from placement"
   }

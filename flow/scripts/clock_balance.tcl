@@ -145,52 +145,94 @@ proc level_mixed_clock_nets {block master_name reach_um} {
     }
     if {!$cells || ![llength $registers]} continue
 
-    set groups {}
-    foreach pin $registers {
-      lassign $pin iterm x y
-      set placed 0
-      for {set g 0} {$g < [llength $groups]} {incr g} {
-        set group [lindex $groups $g]
-        if {[llength $group] >= 16} continue
-        lassign [lindex $group 0] seed sx sy
-        if {abs($sx - $x) + abs($sy - $y) > $reach} continue
-        if {[clock_leaf_blocked $boxes $sx $sy $x $y]} continue
-        lset groups $g [concat $group [list $pin]]
-        set placed 1
-        break
-      }
-      if {!$placed} { lappend groups [list $pin] }
-    }
-
     set index 0
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach pin $group {
-        incr sum_x [lindex $pin 1]
-        incr sum_y [lindex $pin 2]
-      }
-      set name "[$net getName]_level_$index"
+    foreach group [clock_leaf_groups $registers $boxes $reach 16] {
+      clock_leaf_buffer $block $master $net $group "[$net getName]_level_$index"
       incr index
-      set leaf [odb::dbNet_create $block $name]
-      $leaf setSigType CLOCK
-      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $leaf
-      $buffer setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
-        [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
-      foreach pin $group {
-        set iterm [lindex $pin 0]
-        $iterm disconnect
-        $iterm connect $leaf
-        incr moved
-      }
+      incr moved [llength $group]
       incr buffers
     }
     incr nets
   }
   utl::info FLW 991 "$nets clock nets with registers beside tree cells: $moved register pins moved to $buffers leaf buffers"
+}
+
+# Tree cells fed across a macro move to a net on their own side of the same gated subtree, the latest whose driver
+# switches no later than their present input, when one lies within reach_um. The builder places a subtree's upper
+# buffers at the centre of its sinks, so a subtree on both sides of the record buffer crosses it more than once, and
+# global route takes such a net round the macros when the wires over them are full.
+proc rehang_crossing_tree_cells {block reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [clock_leaf_macro_boxes $block [expr {$dbu / 2}]]
+  set reach [expr {$reach_um * $dbu}]
+
+  # each tree net: its driver's place and output arrival, and the gate above it
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_tree_cell [$driver getInst]]} continue
+    set gate [clock_gate_above $net]
+    set pin [get_pins -quiet "[string map {\\ {} [ ? ] ?} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
+    if {![llength $pin]} continue
+    dict set nets $net [list {*}[clock_leaf_center $driver] [get_property $pin arrival_max_rise] $gate]
+  }
+
+  set moved 0
+  dict for {net entry} $nets {
+    lassign $entry dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![clock_tree_cell $inst] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+      set output [clock_cell_output $inst]
+      if {$output eq "NULL" || ![dict exists $nets $output]} continue
+      lassign [clock_leaf_center $iterm] x y
+      if {![clock_leaf_blocked $boxes $dx $dy $x $y]} continue
+      lassign $entry dx dy now gate
+      set below [clock_nets_below $output]
+      set best ""
+      dict for {other candidate} $nets {
+        lassign $candidate cx cy arrival other_gate
+        if {$other eq $net || $other_gate ne $gate || [dict exists $below $other]} continue
+        if {abs($cx - $x) + abs($cy - $y) > $reach || [clock_leaf_blocked $boxes $cx $cy $x $y]} continue
+        if {$arrival >= $now} continue
+        if {$best eq "" || $arrival > [lindex $best 1]} { set best [list $other $arrival] }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      incr moved
+    }
+  }
+  utl::info FLW 992 "$moved tree cells fed across a macro moved to a net on their own side"
+}
+
+# the gate whose output a clock net lies under, or the clock port's net
+proc clock_gate_above {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return [$net getName] }
+    set net [$input getNet]
+  }
+}
+
+# every tree net under a net, the net included
+proc clock_nets_below {net} {
+  set found [dict create $net 1]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![clock_tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set output [clock_cell_output $inst]
+    if {$output eq "NULL"} continue
+    set found [dict merge $found [clock_nets_below $output]]
+  }
+  return $found
 }
 
 # Leaves of one clock are brought up to its latest register leaf by delay buffers at the highest node whose leaves

@@ -83,6 +83,52 @@ proc split_blocked_clock_leaves {block master_name min_height_um {reach_um 12.0}
   return [clock_leaf_split $block $master_name $selected $reach_um "with pins behind a macro"]
 }
 
+# groups of pins, each a list of {iterm x y}: a pin joins a group whose seed lies within reach and on the same side of
+# every macro, and a group holds at most size pins when size is not 0
+proc clock_leaf_groups {pins boxes reach {size 0}} {
+  set groups {}
+  foreach pin $pins {
+    lassign $pin iterm x y
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      set group [lindex $groups $g]
+      if {$size && [llength $group] >= $size} continue
+      lassign [lindex $group 0] seed sx sy
+      if {abs($sx - $x) + abs($sy - $y) > $reach} continue
+      if {[clock_leaf_blocked $boxes $sx $sy $x $y]} continue
+      lset groups $g [concat $group [list $pin]]
+      set placed 1
+      break
+    }
+    if {!$placed} { lappend groups [list $pin] }
+  }
+  return $groups
+}
+
+# a new leaf buffer at the centre of a group of pins, driven from source; returns its net
+proc clock_leaf_buffer {block master source group name} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $group {
+    incr sum_x [lindex $pin 1]
+    incr sum_y [lindex $pin 2]
+  }
+  set leaf [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  foreach pin $group {
+    set iterm [lindex $pin 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  return $leaf
+}
+
 # Pins in selected (a dict keyed by iterm) move, with the selected pins near them on the same side of every macro,
 # to a new leaf buffer of master_name at their centre, driven from the net above their leaf buffer.
 proc clock_leaf_split {block master_name selected reach_um what} {
@@ -110,49 +156,12 @@ proc clock_leaf_split {block master_name selected reach_um what} {
     }
     if {![llength $far]} continue
 
-    # groups of far pins: a pin joins a group whose seed lies within reach and on the same side of every macro
-    set groups {}
-    foreach pin $far {
-      lassign $pin iterm x y
-      set placed 0
-      for {set g 0} {$g < [llength $groups]} {incr g} {
-        lassign [lindex $groups $g 0] seed sx sy
-        if {abs($sx - $x) + abs($sy - $y) > $reach} continue
-        if {[clock_leaf_blocked $boxes $sx $sy $x $y]} continue
-        lset groups $g [concat [lindex $groups $g] [list $pin]]
-        set placed 1
-        break
-      }
-      if {!$placed} { lappend groups [list $pin] }
-    }
-
     set parent [[$driver_inst findITerm A] getNet]
     set index 0
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach pin $group {
-        lassign $pin iterm x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set cx [expr {$sum_x / [llength $group]}]
-      set cy [expr {$sum_y / [llength $group]}]
-      set name "[$net getName]_split_$index"
+    foreach group [clock_leaf_groups $far $boxes $reach] {
+      set new_net [clock_leaf_buffer $block $master $parent $group "[$net getName]_split_$index"]
       incr index
-      set new_net [odb::dbNet_create $block $name]
-      $new_net setSigType CLOCK
-      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $new_net
-      $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
-      foreach pin $group {
-        set iterm [lindex $pin 0]
-        $iterm disconnect
-        $iterm connect $new_net
-        incr moved_pins
-      }
+      incr moved_pins [llength $group]
       dict set changed [$new_net getName] $new_net
       incr new_buffers
     }

@@ -133,31 +133,11 @@ foreach inst [$block getInsts] {
   lappend changed_cells $inst
 }
 
-# so do the nets of the cells within 1 um and two rows of a changed one, since a new neighbour can take the access
-# point of a routed pin and stop the router (DRT-1231)
-set reach [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set touched [dict create]
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  dict set touched [$inst getName] $inst
-  dict for {y row} $rows {
-    if {$y < [$box yMin] - 2 * $row_height || $y > [$box yMax] + $row_height} continue
-    foreach other $row {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-      dict set touched [$other getName] $other
-    }
-  }
-}
-
-# Wires of changed nets are destroyed and routed again (eco_route.tcl); their names go to a report.
+# Wires of changed nets are destroyed and routed again (eco_route.tcl), and so are those of the cells near a changed
+# one; their names go to a report.
 source $::env(WFE_SCRIPTS)/eco_route.tcl
 eco_route_open $::env(REPORTS_DIR)/6_eco_rerouted.txt
+set touched [eco_neighbour_cells $changed_cells]
 
 # A neighbour keeps its clock wires. The clock nets of a split leaf or a moved port register are routed again.
 set rerouted 0

@@ -27,6 +27,32 @@ proc eco_destroy_cell {inst {keep_clock 0}} {
   return $count
 }
 
+# the cells within 1 um and two rows of the given ones, and those, since a new neighbour can take the access point
+# of a routed pin and stop the router (DRT-1231)
+proc eco_neighbour_cells {cells} {
+  set block [ord::get_db_block]
+  set reach [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set near [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    dict set near [$inst getName] $inst
+    dict for {y row} $rows {
+      if {$y < [$box yMin] - 2 * $row_height || $y > [$box yMax] + $row_height} continue
+      foreach other $row {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        dict set near [$other getName] $other
+      }
+    }
+  }
+  return $near
+}
+
 # the tree's double-spacing rule is dropped, since with it the router flags clock nets against VSS and VDD on M1 and
 # M2 that it cannot clear. The rule is the tree builder's choice, and sign-off's deck checks the kit's spacing.
 proc eco_clear_ndr {} {

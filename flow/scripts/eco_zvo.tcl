@@ -395,7 +395,10 @@ proc legalise {} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  # new cells keep two sites clear on each side, so that their pins have access among the routed wires
+  dict for {name inst} $::new_cells { dpl::set_padding_inst $inst 2 2 }
   detailed_placement
+  dict for {name inst} $::new_cells { dpl::set_padding_inst $inst 0 0 }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -457,10 +460,12 @@ if {$hold_buffers} { legalise }
 report_checks -path_delay max -scenes slow -to $endpoint_pins -group_path_count 100 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -to $endpoint_pins -group_path_count 100 -endpoint_path_count 1 -format end
 
-# nets on a new or moved cell lose their wires and are routed again
+# nets on a new or moved cell lose their wires and are routed again, and so do the signal nets of their neighbours
+source $::env(WFE_SCRIPTS)/eco_route.tcl
 set added 0
 set moved 0
 set changed [dict create]
+set changed_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} continue
@@ -472,9 +477,17 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
+  lappend changed_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name inst} [eco_neighbour_cells $changed_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     dict set changed [$net getName] $net
   }
 }
@@ -488,6 +501,5 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_
 # detailed route in this session, after the incremental global route. Routed in a session of its own from the
 # written database, the wires keep short-edged M2 segments that the GDS writer joins away, and LVS fails on the
 # missing shapes.
-source $::env(WFE_SCRIPTS)/eco_route.tcl
 eco_route_open $::env(REPORTS_DIR)/6_eco_zvo_rerouted.txt
 eco_route_finish $::env(REPORTS_DIR)/6_eco_zvo_drc.rpt

@@ -112,6 +112,8 @@ utl::info FLW 963 "$count register clock pins on leaf buffers of their own"
 estimate_parasitics -placement
 
 # leaves brought together before the port registers are judged against their clock's mean
+rehang_crossing_tree_cells $block 60
+estimate_parasitics -placement
 level_mixed_clock_nets $block BUFx4_ASAP7_75t_L 12
 estimate_parasitics -placement
 balance_clock $block clk BUFx4_ASAP7_75t_L 29 3
