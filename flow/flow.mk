@@ -27,7 +27,8 @@ STAGE_SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints $(FLOW_
 STAGE_FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,core_size.tcl pins.tcl scan_swap.tcl macros.tcl \
 	check_macros.tcl tap_gap.tcl pdn.tcl check_supply.tcl)
 STAGE_PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_repair.tcl place_report.tcl)
-STAGE_CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl clock_report.tcl clock_leaf_split.tcl)
+STAGE_CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl clock_report.tcl clock_leaf_split.tcl clock_balance.tcl \
+	eco_port_leaves.tcl)
 STAGE_GRT_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,grt_report.tcl clock_report.tcl)
 STAGE_FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,final_report.tcl clock_report.tcl)
 STAGE_ECO_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_leaf_split.tcl eco_port_leaves.tcl eco_long_nets.tcl \
