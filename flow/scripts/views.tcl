@@ -10,11 +10,18 @@ read_sdc $views/wfe_model.sdc
 
 # insertion delay at this corner, without derates as in the model
 unset_timing_derate
-source /opt/signoff/sdc.tcl
+set arrivals [dict create]
+foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  foreach clock [get_property $pin clocks] {
+    dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
+  }
+}
 sta::redirect_file_begin $::env(REPORTS_DIR)/7_views_$corner.rpt
 report_clock_latency -digits 1
 foreach clock {clk ring_clk} {
-  puts [format "%s mean arrival at the registers %.1f" $clock [mean_clock_arrival $clock]]
+  set values [dict get $arrivals $clock]
+  puts [format "%s mean arrival at the registers %.1f" $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 sta::redirect_file_end
 
