@@ -225,3 +225,67 @@ now in the specification or the patch, and the test or run that covers it.
      - The base layout has five chains of 1,150 flops (0, 1, 3, 4 and 6) and three of 1,151 (runs r07). The
        specification now requires the flop to join one of the five.
      - the scan shift simulation through every chain of the ECO netlist
+
+Release 1.0 layout
+==================
+
+The layout of release 1.0 (run r13) was read against the targets and its own reports after the release. Each row gives
+the case, its severity, the fix now in the flow, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - The ``clk`` tree spread from 223 to 387 ps at the registers of the final base layout (152 ps of skew at SS).
+       The tree builder's own latency balancing puts its delay buffers by its characterization, so the leaves of
+       small gated groups came up to 85 ps after those of large ones. One packer subtree crossed the record buffer
+       twice and arrived late, and the tree stage then inserted about 7,000 hold buffers. The worst setup path was
+       launched about 43 ps after its capture clock.
+     - serious
+     - The tree stage removes the builder's delay buffers. It moves the tree cells fed across a record buffer macro
+       to a net on their own side of the same gated subtree, gives the registers that sit beside tree cells leaf
+       buffers of their own, and delays each early subtree at its highest node with ``BUFx4`` strings timed by the
+       timer (``clock_balance.tcl``). The target is a global skew at SS of at most 80 ps on ``clk`` registers, at the
+       tree, at global route and on the final layout.
+     - floorplan figures of run r14 at the tree (33.9 ps), at global route (76.1 ps) and on the final layout
+   * - L2
+     - A net that an ECO step cut with a new buffer kept its extracted parasitics in the ECO session, and the new
+       nets had none. The session read hold at +3.0 ps where extraction read -15.0 ps.
+     - serious
+     - The estimator starts after the ECO's own edits. Every net that they created or changed gets a fresh
+       estimate, every other net keeps its extracted parasitics, and the repair re-estimates each net that it
+       changes. The session's slack on its worst 50 setup and 50 hold endpoints is set beside the extracted slack.
+     - ``6_eco_correlation.rpt`` of run r14's ECO round
+   * - L3
+     - The second ECO round of r13 stopped in its incremental global route (GRT-0116), with no report of where.
+     - minor
+     - The overflow was located from the router's congestion markers, which the database keeps. On r13's first ECO
+       layout, with the round run again up to global route, three gcells over record buffer macros 1 and 2 were one
+       horizontal track over (capacity 6, usage 7), where the rerouted nets of the changed cells and their
+       neighbours cross the macros on the one horizontal layer above them. The incremental global route now
+       allows congestion and the detailed route clears it.
+     - run r14, section ECO
+   * - L4
+     - The ``wfe_zvo`` layout kept 27 router markers round its new cells, whose neighbours kept their wires, after
+       three reroutes.
+     - serious
+     - The new cells are legalised with two free sites on each side, and the signal nets of their neighbours lose
+       their wires and are routed again, as in the base ECO. The ECO still adds 105 cells and moves none.
+     - run r14, ``6_eco_zvo_drc.rpt``
+   * - L5
+     - The targets of ``make signoff`` were made one at a time and the sign-off runs were started by hand.
+     - minor
+     - Release runs come from ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, resumed by the same command
+       after a stop.
+     - run r14
+   * - L6
+     - Script comments retold the runs that led to each rule.
+     - minor
+     - Each comment gives the action and its reason. The run records keep the history.
+     - reading the scripts

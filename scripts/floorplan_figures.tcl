@@ -59,12 +59,38 @@ if {[info exists ::env(FIGURES_CORNER)]} {
     set parasitics "estimated from placement"
   }
 
+  # the clock gate above a register, through the tree's buffers, or the clock port for an ungated one
+  proc gate_above {inst pin_name} {
+    set net [[$inst findITerm $pin_name] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { return "ungated" }
+      set cell [$driver getInst]
+      if {[string match ICG* [[$cell getMaster] getName]]} { return [$cell getName] }
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} { return "ungated" }
+      set net [$input getNet]
+    }
+  }
+
   set arrivals [dict create]
+  set subtrees [dict create]
   foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
     set kind [expr {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]] ? "macros" : "registers"}]
     foreach clock [get_property $pin clocks] {
-      dict lappend arrivals "[get_name $clock] $kind" [get_property $pin arrival_max_rise]
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend arrivals "[get_name $clock] $kind" $arrival
+      if {[get_name $clock] eq "clk" && $kind eq "registers"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        regexp {[^/]+$} [get_full_name $pin] pin_name
+        dict lappend subtrees [gate_above $inst $pin_name] $arrival
+      }
     }
+  }
+  dict for {gate values} $subtrees {
+    puts [format "SUBTREE %s %d %.1f %.1f %.1f" [string map {\\ {}} $gate] [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]]
   }
   dict for {key values} $arrivals {
     set low [tcl::mathfunc::min {*}$values]
@@ -142,6 +168,7 @@ if {[llength $untreed]} {
 }
 
 set summary {}
+file mkdir $work
 foreach corner {slow fast} {
   set ::env(FIGURES_CORNER) $corner
   if {[catch {exec openroad -exit -no_init -no_splash -threads 4 [info script] 2>@1} output]} {
@@ -149,7 +176,14 @@ foreach corner {slow fast} {
     exit 1
   }
   set found 0
+  set subtree_file [open $work/subtrees_$corner.txt w]
+  puts $subtree_file "clk registers by the clock gate above them at the $corner corner: gate, registers, earliest, mean and latest arrival (ps)"
+  set means {}
   foreach line [split $output "\n"] {
+    if {[regexp {^SUBTREE (\S+) (\d+) (\S+) (\S+) (\S+)$} $line -> gate count low mean high]} {
+      puts $subtree_file [format "%-50s %5d %7.1f %7.1f %7.1f" $gate $count $low $mean $high]
+      lappend means $mean
+    }
     if {![regexp {^FIGURE (\S+) (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (.*)$} $line -> timed_corner clock kind count low mean high parasitics]} continue
     incr found
     puts [format "%-4s %-8s %-9s %5d sinks: insertion %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps (parasitics %s)" \
@@ -158,10 +192,13 @@ foreach corner {slow fast} {
       lappend summary [format "clk %s insertion %.0f ps, skew %.0f ps" $corner $mean [expr {$high - $low}]]
     }
   }
-  if {!$found} {
+  close $subtree_file
+  if {!$found || ![llength $means]} {
     puts "FAIL floorplan figures on $database: no clock arrivals at the $corner corner"
     exit 1
   }
+  puts [format "%-4s clk      subtrees  %5d gates and the ungated tree: mean insertion %6.1f to %6.1f ps (%s)" $corner \
+    [expr {[llength $means] - 1}] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $work/subtrees_$corner.txt]
 }
 puts [format "PASS floorplan figures on %s: utilisation %.1f%% (start target %.0f%%), %s" \
   $database $utilisation $start_utilisation_pct [join $summary ", "]]
