@@ -100,9 +100,10 @@ slacks "repaired"
 # the session's slack on its worst endpoints, set beside the extracted slack by the final report
 set session_slack [open $::env(REPORTS_DIR)/6_eco_session_slack.txt w]
 foreach {check delay} {setup max hold min} {
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    puts $session_slack [format "%s %s %.2f" $check [get_full_name $pin] [get_property $path slack]]
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path [lrange $paths 0 49] {
+    puts $session_slack [format "%s %s %s %.2f" $check [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
 }
 close $session_slack

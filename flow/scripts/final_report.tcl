@@ -26,13 +26,26 @@ if {[file exists $session_file]} {
   puts $report [format "%-5s %-60s %9s %9s %9s" check endpoint session extracted difference]
   set worst 0.0
   set count 0
+  set missing 0
   foreach line [split [string trim [read $input]] "\n"] {
-    lassign $line check name session
+    lassign $line check start name session
     set delay [dict get {setup max hold min} $check]
-    set endpoint [get_pins -quiet $name]
-    if {![llength $endpoint]} { set endpoint [get_ports -quiet $name] }
-    if {[llength $endpoint] != 1} { utl::error FLW 985 "endpoint $name of the ECO session not found" }
-    set path [lindex [find_timing_paths -path_delay $delay -to $endpoint -group_path_count 1] 0]
+    set pins {}
+    foreach point [list $start $name] {
+      set found [get_pins -quiet $point]
+      if {![llength $found]} { set found [get_ports -quiet $point] }
+      if {[llength $found] == 1} { lappend pins $found }
+    }
+    set path ""
+    if {[llength $pins] == 2} {
+      set path [lindex [find_timing_paths -path_delay $delay -from [lindex $pins 0] -to [lindex $pins 1] \
+        -group_path_count 1] 0]
+    }
+    if {$path eq ""} {
+      puts $report [format "%-5s %-60s %9.2f %9s" $check $name $session "no path"]
+      incr missing
+      continue
+    }
     set extracted [get_property $path slack]
     set difference [expr {$extracted - $session}]
     set worst [expr {max($worst, abs($difference))}]
@@ -40,7 +53,9 @@ if {[file exists $session_file]} {
     puts $report [format "%-5s %-60s %9.2f %9.2f %9.2f" $check $name $session $extracted $difference]
   }
   close $input
-  puts $report [format "%d endpoints, largest difference %.2f ps" $count $worst]
+  puts $report [format "%d endpoints, largest difference %.2f ps, %d paths not found after the ECO" $count $worst \
+    $missing]
   close $report
-  utl::info FLW 986 [format "ECO session against extraction: %d endpoints, largest difference %.2f ps" $count $worst]
+  utl::info FLW 986 [format "ECO session against extraction: %d endpoints, largest difference %.2f ps, %d not found" \
+    $count $worst $missing]
 }
