@@ -86,6 +86,7 @@ foreach corner $::env(CORNERS) {
 foreach net [$block getNets] {
   if {[dict exists $net_pins $net] && [dict get $net_pins $net] == [$net getITermCount]} continue
   if {![dict exists $sta_nets $net] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
   est::estimate_parasitic_net [dict get $sta_nets $net]
   incr estimated
 }
