@@ -253,7 +253,8 @@ the case, its severity, the fix now in the flow, and the run that covers it.
        buffers of their own, and delays each early subtree at its highest node with ``BUFx4`` strings timed by the
        timer (``clock_balance.tcl``). The target is a global skew at SS of at most 80 ps on ``clk`` registers, at the
        tree, at global route and on the final layout.
-     - floorplan figures of run r14 at the tree (33.9 ps), at global route (76.1 ps) and on the final layout
+     - floorplan figures of run r14 at SS: 33.9 ps at the tree, 76.1 ps at global route, 81.5 ps on the routed
+       base layout and 87.8 ps after its ECO, so the 80 ps target is not yet met on the final layout
    * - L2
      - A net that an ECO step cut with a new buffer kept its extracted parasitics in the ECO session, and the new
        nets had none. The session read hold at +3.0 ps where extraction read -15.0 ps.
@@ -261,7 +262,8 @@ the case, its severity, the fix now in the flow, and the run that covers it.
      - The estimator starts after the ECO's own edits. Every net that they created or changed gets a fresh
        estimate, every other net keeps its extracted parasitics, and the repair re-estimates each net that it
        changes. The session's slack on its worst 50 setup and 50 hold endpoints is set beside the extracted slack.
-     - ``6_eco_correlation.rpt`` of run r14's ECO round
+     - ``6_eco_correlation.rpt`` of run r14's ECO round: 45 of the 50 hold paths and 14 of the 50 setup paths
+       within 3 ps of extraction, so the 3 ps goal is met for hold only
    * - L3
      - The second ECO round of r13 stopped in its incremental global route (GRT-0116), with no report of where.
      - minor

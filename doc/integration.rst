@@ -35,9 +35,9 @@ no phase relation between the two clocks in ``func``. Every input, the clocks in
 clock pin.
 
 The insertion delay below is measured from an ideal edge at the clock pin, without a pin driver and without
-derates, in the sessions that write the timing models from the final base database of run r13 (the base layout
-after its post-route ECO), rising edges. It is the delay that the models carry in their arcs. The latest clock pin
-of ``clk`` is a packer write-data flop at SS and TT and an aligner window-entry flop at FF.
+derates, in the sessions that write the timing models from the final base database of run r14 (the base layout
+after its post-route ECO), rising edges. It is the delay that the models carry in their arcs. The earliest clock
+pin of ``clk`` is a packer head register and the latest an aligner window-entry register at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -49,28 +49,30 @@ of ``clk`` is a packer write-data flop at SS and TT and an aligner window-entry 
      - ``ring_clk``, mean (ps)
      - ``ring_clk``, earliest to latest pin (ps)
    * - SS
-     - 278.6
-     - 223.2 to 386.8
-     - 101.3
-     - 94.0 to 108.0
+     - 334.2
+     - 282.3 to 392.7
+     - 102.3
+     - 55.0 to 110.0
    * - TT
-     - 214.1
-     - 173.7 to 301.9
-     - 77.1
-     - 71.7 to 82.0
+     - 254.4
+     - 216.0 to 302.0
+     - 78.1
+     - 43.3 to 83.9
    * - FF
-     - 177.5
-     - 144.9 to 252.8
-     - 63.2
-     - 59.0 to 67.0
+     - 208.2
+     - 178.0 to 248.7
+     - 64.1
+     - 36.5 to 68.8
 
-The views of ``wfe_zvo``, written the same way from its ECO database, differ by less than 1 ps: ``clk`` means 278.9,
-214.4 and 177.8 ps at SS, TT and FF (223.3 to 386.9, 173.8 to 301.9 and 144.9 to 252.9 ps from earliest to latest
-pin), and ``ring_clk`` as above. The ECO adds one flop on an existing leaf of ``clk`` and moves no clock cell.
+The views of ``wfe_zvo``, written the same way from its ECO database, differ by less than 1 ps: ``clk`` means 334.6,
+254.6 and 208.4 ps at SS, TT and FF (282.4 to 392.7, 216.1 to 302.0 and 178.1 to 248.7 ps from earliest to latest
+pin). The ECO adds one flop on an existing leaf of ``clk`` and moves no clock cell. The ``ring_clk`` tree of r14 is
+not balanced (its registers spread over 51.7 ps at SS in the floorplan figures, against 5 ps in r13), which its
+10 ns period and its port budgets absorb; the tree stage balances it from the next run on.
 
 The top balances its own stream and ring registers against the mean arrival of the corner that it times. With
-the driver and the 5% derate of the block's SDC, the figures of r07 were 249.9 to 438.0 ps for ``clk`` at SS; those
-of r11 to r13 were not read out.
+the pin driver of the block's SDC and without derates, the floorplan figures of r14's final base layout are 354.0
+to 441.8 ps for ``clk`` at SS (mean 384.3) and 204.7 to 265.0 ps at FF (mean 224.8).
 
 Resets
 ======

@@ -139,5 +139,16 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - 0 on the base revision
      - 72,865 cells, 52.2% of the core
 
+   * - r14_balanced_tree
+     - 3dcfd9d (RTL), e6007f6 (flow), 28e4a60 (sign-off)
+     - ``make signoff`` from a fresh clone in four tries, with the tree balanced by the timer: base flow to GDS,
+       post-route ECO, the wfe_zvo ECO, views and recorded sign-off of both revisions
+     - -16.0 (base layout -125.4; global route -93.9 after its last reroute)
+     - -114.0
+     - -9.8, 26 endpoints (base layout +0.7)
+     - 0
+     - 0 on both revisions
+     - 71,172 cells, 51.8% of the core
+
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It is written by ``signoff run
 signoff/wfe.toml --record`` and read by the command's ``record`` check.

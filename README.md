@@ -10,69 +10,81 @@ base revision `wfe`, and `wfe_zvo`, which adds zero-value omission (CTRL bit 1) 
 
 ![placed and routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the final base layout of run r13 (the clean build, after its post-route ECO), drawn by `make
-layout-picture` from that database: the die outline, the twelve macros as labelled white boxes (column banks 0 to 7
-on the west side, record buffer 0 to 3 against the north edge), the M6 and M7 supply straps in light grey, and the
-standard cells filled by unit: ingest with the write rotator blue, row reader with the read rotator orange, lanes
-green, packer red, length tracker purple, record-buffer logic olive, aligner cyan, output slice pink, ring and
-registers brown, clock tree black, other buffers grey. A cell without its unit's name takes the unit of the cells it
-connects to, so the colours are an approximation at unit boundaries. The gap between record buffer macros 1 and 2
-holds no cell.
+The picture is the final base layout of run r14 (after its post-route ECO), drawn by `make layout-picture` from that
+database: the die outline, the twelve macros as labelled white boxes (column banks 0 to 7 on the west side, record
+buffer 0 to 3 against the north edge), the M6 and M7 supply straps in light grey, and the standard cells filled by
+unit: ingest with the write rotator blue, row reader with the read rotator orange, lanes green, packer red, length
+tracker purple, record-buffer logic olive, aligner cyan, output slice pink, ring and registers brown, clock tree
+black, other buffers grey. A cell without its unit's name takes the unit of the cells it connects to, so the colours
+are an approximation at unit boundaries. The gap between record buffer macros 1 and 2 holds no cell.
 
 ## Targets and results
 
-Figures come from the recorded sign-off run of r13 on the base revision (records in [runs/](runs/index.rst)): its
-final layout, built in a fresh clone by the targets of `make signoff` at commit fab56d5 (RTL of commit 3dcfd9d),
-unless the row names another source. The macros have typical views only, so every timing, power and IR-drop figure that includes
-them is an estimate.
+Figures come from run r14 on the base revision (records in [runs/](runs/index.rst)): its final layout, built in a
+fresh clone by `make signoff SIGNOFF_FLAGS=--record` (flow scripts of commit e6007f6, RTL of commit 3dcfd9d), and
+its recorded sign-off run at commit 28e4a60, unless the row names another source. The macros have typical views
+only, so every timing, power and IR-drop figure that includes them is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock `clk` at SS, 0.63 V, 100 C, OCV 5% | 941 ps, setup slack >= 0 | **-24.8 ps, 8 of 19,976 endpoints** (an aligner clock-gate enable and output-slice data, across the record buffer) | r13 sign-off |
-| hold at FF, 8 ps uncertainty | >= 0 | **-15.0 ps, 64 endpoints** (packer write data); -3.0 ps at TT | r13 sign-off |
-| shift mode at 100 MHz | slack >= 0 | setup +767.1 ps, **hold -15.0 ps** (the same packer paths) | r13 sign-off |
-| slew | 320 ps | 277 ps worst at SS, none over | r13 sign-off |
-| clock-pin slew at TT | 60 ps | 39.96 ps | r13 sign-off |
-| port-register clock skew | 47.05 ps | 32.4 ps at SS, every corner and mode | r13 sign-off |
-| field rate of the sustained workload | >= 95% | 100% | bench `test=workload`, r13 sign-off |
-| first-byte latency | <= 11 cycles | 11 at LANES 3 and 4, 10 at LANES 5 and 6, so no margin at the built LANES 4 | `make latency`, r13 |
-| outline | rectangle 1.6 : 1, die <= 35,000 um2 | core 230.742 x 144.180 um, die 34,907 um2, fixed since RTL freeze | r13 sign-off |
-| starting utilisation | 48% at RTL freeze | 48.3% at the floorplan, 52.2% final | floorplan figures, r13 |
-| SLVT share | <= 25% | 12.2% of 72,865 cells | own script, r13 |
-| static IR drop | <= 3% per rail | VDD 1.61%, VSS 1.32% (estimate) | r13 sign-off |
-| signal layers | M1 to M7 | M2 to M7, no router marker, routing and LVS checks passed, DRC passed on 72 of 360 windows | r13 sign-off |
-| scan and clock gating | 8 chains, gating throughout | 8 chains of 9,347 flops in all, shift simulation passes | own script, r13 |
-| RTL match | every register proved | 9,715 of 9,719 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | r13 sign-off |
-| cell count | estimate 47,000; planned size 58,000 at LANES 4 (specification) | 58,593 synthesized; 72,865 placed and routed | r13 |
-| power (workload, TT) | none | 110.6 mW (estimate) | r13 sign-off |
+| clock `clk` at SS, 0.63 V, 100 C, OCV 5% | 941 ps, setup slack >= 0 | **-16.0 ps, 20 of 19,976 endpoints**, TNS -114.0 ps (aligner shift-select into output-slice data, across the record buffer) | r14 sign-off |
+| hold at FF, 8 ps uncertainty | >= 0 | **-9.8 ps, 26 endpoints** (packer write data), and -0.5 ps at TT on 1 endpoint | r14 sign-off |
+| shift mode at 100 MHz | slack >= 0 | setup +766.1 ps, **hold -9.8 ps** (the same packer paths) | r14 sign-off |
+| slew | 320 ps | 275.7 ps worst at SS, none over | r14 sign-off |
+| clock-pin slew at TT | 60 ps | 37.9 ps | r14 sign-off |
+| port-register clock skew | 47.05 ps | 26.5 ps at SS, every corner and mode | r14 sign-off |
+| `clk` register skew | 80 ps at SS (design target) | **87.8 ps** (354.0 to 441.8 ps), 60.3 ps at FF (r13 152 and 102 ps) | floorplan figures, r14 |
+| field rate of the sustained workload | >= 95% | 100% | bench `test=workload`, r14 sign-off |
+| first-byte latency | <= 11 cycles | 11 at LANES 3 and 4, 10 at LANES 5 and 6, so no margin at the built LANES 4 | `make latency`, r14 |
+| outline | rectangle 1.6 : 1, die <= 35,000 um2 | core 230.742 x 144.180 um, die 34,907 um2, fixed since RTL freeze | r14 sign-off |
+| starting utilisation | 48% at RTL freeze | 48.3% at the floorplan, 51.8% final | floorplan figures, r14 |
+| SLVT share | <= 25% | 12.4% of 71,172 cells | own script, r14 |
+| static IR drop | <= 3% per rail | VDD 1.61%, VSS 1.32% (estimate) | r14 sign-off |
+| signal layers | M1 to M7 | M2 to M7, no router marker, routing and LVS checks passed, DRC passed on 72 of 360 windows | r14 sign-off |
+| scan and clock gating | 8 chains, gating throughout | 8 chains of 9,347 flops in all, shift simulation passes | own script, r14 |
+| RTL match | every register proved | 9,715 of 9,719 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | r14 sign-off |
+| cell count | estimate 47,000; planned size 58,000 at LANES 4 (specification) | 58,593 synthesized, 71,172 placed and routed | r14 |
+| power (workload, TT) | none | 110.8 mW (estimate) | r14 sign-off |
 
 ## Status
 
-**The design is not signed off.** Release 1.0 is cut from run r13, the clean build of both revisions from a fresh
-clone, with the setup and hold misses of both revisions listed in `signoff/pending`. On the base revision 28 groups
-of the sign-off command pass (the clock tree, slew, routing, DRC, LVS and IR drop among them), slack is open and five
-do not apply; every own script passes.
+**The design is not signed off.** Run r14, a clean build of both revisions from a fresh clone, gave `SIGNOFF OPEN
+wfe` (28 groups passed, slack open) and `SIGNOFF OPEN wfe_zvo` (29 passed, slack open). Setup misses by 16.0 ps at SS
+on 20 endpoints and hold by 9.8 ps at FF on 26, on both revisions. Both stand in `signoff/pending` with their causes
+and the attempts at them. Release 1.1 is not cut yet, since r14 made one attempt at each of the causes found in
+release 1.0, and release 1.0 (below) remains the delivered release.
 
-The timing misses stood through three attempts (the record of r13 gives each): an ECO round on the base layout,
-whose long-net rule made setup worse (-166.1 ps); global route repaired with 60 ps of setup margin, which read
--91.0 ps after extraction; and the ECO with repeaters on slow nets, whose first round took setup from -49.5 to
--24.8 ps and cleared every slew miss but left hold at -15.0 ps, and whose second round stopped in its incremental
-global route (GRT-0116). Their cause is the record buffer: the aligner wraps round it, so its paths into the output
-slice and into its own clock gates cross the macros on long wires, and the parasitics that each repair works with
-(global route's, or the ECO session's for the nets it creates) read those paths 35 to 65 ps faster than extraction.
+r14 against r13 (the record is [runs/r14_balanced_tree.rst](runs/r14_balanced_tree.rst)):
 
-Closed: the specification and reference model, the RTL at full size, the self-checking testbench (coverage 100% of
-lines and 98.9% of branches, every mutant caught, passing on the synthesised and final netlists), the RTL match,
-the constraints of both modes, the flow with its own floorplan, grid, scan, clock-tree and repair hooks, the clock
-tree built whole in its stage (port-register skew and clock-pin slew pass on the base layout before any ECO), the
-flow's stages kept by content, so that a stopped `make signoff` goes on from its last stage and gave try 4's base
-layout again byte for byte, the hand-off views of both revisions, and the project's own sign-off scripts (scan
-shift, four-state x-propagation, SLVT share, utilisation and clock figures, latency), each shown to fail on a bad
-input. The 11-cycle latency is met with no cycle to spare at `LANES` 4.
+| Base revision, final layout | r13 | r14 |
+|---|---|---|
+| setup WNS at SS | -24.8 ps | -16.0 ps |
+| hold WNS at FF | -15.0 ps | -9.8 ps |
+| `clk` register skew at SS, FF | 152, 102 ps | 87.8, 60.3 ps |
+| hold buffers added in the tree stage | 6,980 | 5,756 |
+| router markers on `wfe_zvo` | 27 | 0 |
 
-Open: setup and hold of both revisions (above; `wfe_zvo` carries the base layout's misses), and 27 router markers
-on the `wfe_zvo` layout round its new cells, which three reroutes did not clear. The sign-off command's routing and LVS
-checks pass on that layout, and so does its DRC check, which ran the deck on 72 of 360 windows.
+Closed: the specification and reference model, the RTL at full size, the self-checking testbench (locked at its
+release 1.0 content, with coverage 100% of lines and 98.9% of branches, every mutant caught, passing on the synthesised
+and final netlists), the RTL match, the constraints of both modes, the flow with its own floorplan, grid, scan,
+clock-tree and repair hooks, the clock tree balanced by the timer in its own stage (`flow/scripts/clock_balance.tcl`),
+the ECO with fresh estimates for the nets that it changes and its session's slack set beside extraction
+(`6_eco_correlation.rpt`), the `wfe_zvo` ECO routed with no marker, the hand-off views of both revisions, and the
+project's own sign-off scripts (scan shift, four-state x-propagation, SLVT share, utilisation and clock figures,
+latency), each shown to fail on a bad input. The 11-cycle latency is met with no cycle to spare at `LANES` 4.
+
+Open:
+
+- setup and hold of both revisions (above). The setup paths cross the record buffer on long M7 nets, which
+  extraction gives a quarter more capacitance than the layer values that global route and the ECO's estimates use.
+  The hold paths end on the packer's write-data registers, which the ECO session reads 15 ps optimistic.
+- the target of 80 ps of global skew on `clk` registers: 33.9 ps at the tree and 76.1 ps at global route, but 81.5 ps on
+  the routed base layout and 87.8 ps after its ECO.
+- `ring_clk` lost the tree builder's delay buffers and is not balanced in r14 (51.7 ps at SS against 5 ps in r13), and
+  its 10 ns period and its port budgets absorb it.
+- the fitted layer capacitance of M3 and M7 for global route (`flow/scripts/layer_rc.tcl`) and the `ring_clk`
+  balance are committed after r14 and have not been run yet, so the current flow differs from r14's there.
+- `signoff run --release` was not run, since items are open.
 
 RTL freeze is declared at commit 590bd28. Later RTL changes, each with its reason in runs r07 and r11, keep every
 port cycle-exact (the port trace replays unchanged): the aligner's entry gates and shift-select copies, and
@@ -86,11 +98,11 @@ sources. Its bench passes with the bit clear (every base run reproduces the base
 random zero densities with stalls, the sustained workload with zeros at a field rate of 100%), with coverage 100% of
 lines and 98.9% of branches and every mutant caught.
 
-Its layout is the ECO of `make zvo` on the base revision's final database. On r13's database it added 105 cells and
+Its layout is the ECO of `make zvo` on the base revision's final database. On r14's database it added 105 cells and
 moved none (goal at most 250): the new CTRL bit joins the ungated leaf of CTRL.enable and scan chain 4, the write
-logic of CTRL.enable is copied for the new bit, and the zero tests of the lane lengths are new cells in free sites.
-On r13's database it was routed in the ECO's own session, with 27 router markers left (above), and its sign-off run
-reads the base layout's setup and hold misses and passes everything else.
+logic of CTRL.enable is copied for the new bit, and the zero tests of the lane lengths are new cells in free sites,
+legalised with two free sites on each side. The nets of the new cells and of their neighbours were routed again in
+the ECO's own session with no router marker left, and the layout carries the base layout's setup and hold misses.
 
 ## Release 1.0
 
