@@ -80,6 +80,8 @@ export CAP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+# global route times the long nets with the layer capacitance that extraction gives them
+export PRE_GLOBAL_ROUTE_TCL = $(WFE_SCRIPTS)/layer_rc.tcl
 # the tree judged on global-route parasitics (clock pin slew, port registers' skew)
 export POST_GLOBAL_ROUTE_TCL = $(WFE_SCRIPTS)/grt_report.tcl
 export MAX_ROUTING_LAYER = M7

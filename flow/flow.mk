@@ -29,7 +29,7 @@ STAGE_FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,core_size.tcl pins.tcl sca
 STAGE_PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 STAGE_CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl clock_report.tcl clock_leaf_split.tcl clock_balance.tcl \
 	eco_port_leaves.tcl)
-STAGE_GRT_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,grt_report.tcl clock_report.tcl)
+STAGE_GRT_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,grt_report.tcl clock_report.tcl layer_rc.tcl)
 STAGE_FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,final_report.tcl clock_report.tcl)
 STAGE_ECO_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_leaf_split.tcl eco_port_leaves.tcl eco_long_nets.tcl \
 	eco_route.tcl clock_report.tcl final_report.tcl)

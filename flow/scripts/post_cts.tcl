@@ -117,6 +117,7 @@ estimate_parasitics -placement
 level_mixed_clock_nets $block BUFx4_ASAP7_75t_L 12
 estimate_parasitics -placement
 balance_clock $block clk BUFx4_ASAP7_75t_L 29 3
+balance_clock $block ring_clk BUFx4_ASAP7_75t_L 29 3
 
 # port registers more than two thirds of sign-off's bound from their clock's mean move to a nearer leaf of their
 # gate, and those over the bound with no such leaf get a strong leaf buffer (eco_port_leaves.tcl)
