@@ -25,6 +25,8 @@ module wfe import wfe_pkg::*; (
 );
 
   // resets
+  logic main_rst_n_synchronised;
+  logic ring_rst_n_synchronised;
   logic rst_n_sync;
   logic ring_rst_n_sync;
   logic rst;
@@ -104,28 +106,33 @@ module wfe import wfe_pkg::*; (
   logic aligner_empty;
   logic slice_empty;
 
-  wfe_reset_sync u_main_reset (
-    .clk       (clk),
-    .arst_n    (rst_n),
-    .test_mode (test_mode),
-    .rst_n     (rst_n_sync)
+  // the stream handshakes are gated with the main reset, so it asserts at a clk edge
+  wfe_reset_sync #(
+    .CLOCKED_ASSERT (1'b1)
+  ) u_main_reset (
+    .clk    (clk),
+    .arst_n (rst_n),
+    .rst_n  (main_rst_n_synchronised)
   );
 
   wfe_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .arst_n    (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (ring_rst_n_sync)
+    .clk    (ring_clk),
+    .arst_n (ring_rst_n),
+    .rst_n  (ring_rst_n_synchronised)
   );
+
+  // the pins drive the resets in test mode so that capture is controllable
+  assign rst_n_sync = test_mode ? rst_n : main_rst_n_synchronised;
+  assign ring_rst_n_sync = test_mode ? ring_rst_n : ring_rst_n_synchronised;
 
   assign rst = ~rst_n_sync;
   assign ring_rst = ~ring_rst_n_sync;
 
-  // stream handshakes closed while the main reset is asserted, which happens ahead of the clock edge that clears them
+  // stream handshakes closed by the synchronised main reset in every mode, so that they change only at clk edges
   logic ingest_ready;
   logic slice_valid;
-  assign s_axis_tready = ingest_ready & rst_n_sync;
-  assign m_axis_tvalid = slice_valid & rst_n_sync;
+  assign s_axis_tready = ingest_ready & main_rst_n_synchronised;
+  assign m_axis_tvalid = slice_valid & main_rst_n_synchronised;
 
   // register ring
   wfe_ring u_ring (

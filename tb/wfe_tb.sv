@@ -230,13 +230,14 @@ module wfe_tb;
         finish_run();
     endfunction
 
-    // the stream handshakes are judged as the source and the sink see them at the edge, the first one in reset included
+    // the stream handshakes are judged as the source and the sink see them at the edge, from the third edge after
+    // rst_n falls, by which the synchronised reset has closed them; they may change only at clk edges
     function void main_edge();
       if (pins.rst_n)
         reset_edges = 0;
       else
         reset_edges++;
-      if (started && pins.rst_n === 1'b0) begin
+      if (started && pins.rst_n === 1'b0 && reset_edges >= 3) begin
         if (outs.s_axis_tready !== 1'b0)
           fail("s_axis_tready not low at a clk edge during the main reset");
         if (outs.m_axis_tvalid !== 1'b0)

@@ -70,7 +70,7 @@ proc keep_synchronisers {chain} {
 }
 
 # scan flops by domain
-# The reset synchronisers' flops keep their asynchronous clear, so they are not SDF cells and stay out.
+# The reset synchronisers' flops are not SDF cells and stay out.
 set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue

@@ -5,9 +5,11 @@ set db [ord::get_db]
 # SI is tied to the flop's own QN until the chains are stitched after placement, which keeps the function
 # and leaves no input floating. SE goes to scan_en now, since every chain shares it.
 set scan_enable [[$block findBTerm scan_en] getNet]
+# The main reset synchroniser stays plain flops, so that its first stage feeds its second stage alone.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> edge suffix]} continue
+  if {[string match u_main_reset.* [$inst getName]]} continue
   set scan_master [$db findMaster SDF$edge$suffix]
   if {$scan_master eq "NULL"} { utl::error FLW 920 "no scan flop SDF$edge$suffix for [$inst getName]" }
   set name [$inst getName]
