@@ -163,28 +163,22 @@ full height of the core, a ``VDD`` and ``VSS`` pair every 10.8 um, 22 of each. T
 straps. Its M8 straps cross the block and connect to every M7 strap with V7 vias.
 
 The drops of the levels add, so the chip's IR-drop budget is shared between the chip's grid and the block. The
-block's share is 3% per rail, 21 mV at 0.70 V (TT, the corner of the power analysis), counted from its M7 pins.
-The chip's grid must deliver the supply to those pins within the rest of the chip's budget.
+block's share is the static-drop limit given in *Row encoder specification*, section Power grid, counted from its
+M7 pins. The chip's grid must deliver the supply to those pins within the rest of the chip's budget. The drops of
+the block's final base layout are given below in percent of the supply, with the block fed over all its M7 straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 50 50
 
    * - Rail
-     - Limit
-     - Measured (r07)
-     - Drop (r07)
+     - Static IR drop, run r14
    * - ``VDD``
-     - 3%
-     - 1.60%
-     - 11.2 mV
+     - 1.61%
    * - ``VSS``
-     - 3%
-     - 1.27%
-     - 8.9 mV
+     - 1.32%
 
-Both figures are estimates, because the macros' power is estimated: each ``fakeregfile_128x64`` is taken at
-1.5 mW and each ``fakeram_256x128`` at 3.0 mW. The block was fed over all its M7 straps in that analysis.
+Both figures are estimates, because the power of the macros in that analysis is estimated.
 
 Timing at the ports
 ===================
@@ -381,8 +375,9 @@ customer's host library has not yet approved the mode, so both revisions are del
 while CTRL.enable is 0 and STATUS.idle is 1: CTRL written 0x0002 reads back 0x0002 on ``wfe_zvo`` and 0x0000 on
 ``wfe``.
 
-The committed views of ``wfe`` are built from the final base database of run r13, those of ``wfe_zvo`` from its ECO
-on that database. Neither revision has passed sign-off; the open items are listed in the README.
+The committed views of ``wfe`` are built from the final base database of run r14, and those of ``wfe_zvo`` from its
+ECO on that database. Neither revision has passed sign-off, and the open items are listed in *wfe: wire-format row
+encoder*, section Status.
 
 Views
 =====
@@ -447,8 +442,7 @@ library is named after the revision and corner (``wfe_SS``, ``wfe_zvo_SS``), and
 
 The abstracts and models are committed under ``views/wfe`` and ``views/wfe_zvo``, each beginning with a comment
 that names its generator. ``make views-update`` copies the built ones there, and sign-off compares the committed
-copies with a fresh build (Liberty figures within 1% or 0.5 ps). The views of ``wfe`` built twice from the r07
-database were the same to the byte. Those committed now come from r13.
+copies with a fresh build (Liberty figures within 1% or 0.5 ps). The committed copies were built in run r14.
 
 What the views leave out
 ------------------------

@@ -156,7 +156,8 @@ reached the banks, the row reader starts on the slot.
 ``s_axis_tready`` comes from a register, gated with the main domain's reset. It is 0 while the main domain is in
 reset and in the following cases, and 1 otherwise.
 
-* The expected slot still holds a batch that the row reader has not finished reading.
+* The expected slot still holds a batch that has not been read. A slot counts as read from the third cycle after
+  its last half-row is read at the bank read port (T+3 in *Row encoder specification*, section Latency).
 * CTRL.enable is 0 and no batch is open.
 
 Its next value is formed from the TLAST handshake at the pins in the current cycle, so in the cycle after a TLAST
@@ -241,11 +242,14 @@ Node behaviour
 --------------
 
 A frame sampled at a rising edge of ``ring_clk`` is forwarded unchanged from the next rising edge when its node
-differs from ``ring_node_id`` or its status is not 0. A request for this node is held while the main domain
-performs the access, then forwarded with status 1 or 2. A read answer carries the read data, and a write answer
-carries the written data. While the main domain runs, the answer is forwarded from the eighth rising edge of
-``ring_clk`` after the one that sampled the request at the latest. One frame normally circulates at a time, so the
-remaining rows of the table below arise only when a second frame is sent.
+differs from ``ring_node_id`` or its status is not 0. A request for this node is held until its answer leaves. The
+main domain performs the access, and the answer is forwarded with status 1 or 2. A read answer carries the read data,
+and a write answer carries the written data. An answer with status 3 carries the request's data unchanged, also for a
+held request whose access may already have been made. While the main domain runs and no other frame leaves the node,
+the answer is forwarded from the eighth rising edge of ``ring_clk`` after the one that sampled the request at the
+latest. Any other frame that leaves the node while the answer is ready goes first and delays the answer by one cycle.
+One frame normally circulates at a time, so the remaining rows of the table below arise only when a second frame is
+sent.
 
 .. list-table::
    :header-rows: 1
@@ -257,10 +261,8 @@ remaining rows of the table below arise only when a second frame is sent.
      - Forwarded unchanged from the next edge.
    * - request for this node, main domain running
      - Held, access performed, forwarded with status 1 or 2.
-   * - request for this node while another is held
+   * - request for this node while another is held, including while its answer is ready
      - Forwarded from the next edge with status 2 and otherwise unchanged. The held request goes on.
-   * - held answer ready in the cycle a pass-through frame leaves
-     - The pass-through frame leaves first and the answer one cycle later.
    * - request for this node while the main domain is in reset
      - Forwarded from the next edge with status 3 and otherwise unchanged. No access is made.
    * - arriving while the ring domain is in reset
@@ -365,8 +367,10 @@ CTRL bit 1 exists in the revision ``wfe_zvo`` only. While it is 1, every field w
 given in *Row encoder specification*, section Late change: zero-value omission.
 
 STATUS.idle is 1 when no batch is open at the input, no slot holds an unread or partly read batch, and every
-pipeline stage, the record buffer, the descriptor queue and the output slice are empty. The batch count increments
-on every accepted output beat with TLAST. Field number 0 is not refused and is encoded as written.
+pipeline stage, the record buffer, the descriptor queue and the output slice are empty. When nothing else is in
+the engine, idle reads 1 from the cycle after the handshake of the last output beat. The input error reads 1 from
+the third cycle after the handshake of the beat that sets it. The batch count increments on every accepted output beat with
+TLAST. Field number 0 is not refused and is encoded as written.
 
 .. list-table::
    :header-rows: 1

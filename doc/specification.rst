@@ -150,6 +150,10 @@ waiting. It must not exceed 11 cycles. The first byte is the prefix, which needs
 placement of the record's bytes, the record buffer and its pair conflicts are off this path. Holds of ``advance``
 are not.
 
+Cycle T cannot be seen at the ports. For a batch of one row that reaches an idle engine, the row's first half-row
+is read at the bank read port in the fifth cycle after the TLAST handshake at the input. When C > 8 the second
+half-row is read two cycles later at 3 and 4 lanes and one cycle later at 5 and 6 lanes.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -423,7 +427,9 @@ over the steady window of the workload run, and the goal is at least 95. The wor
 ``m_axis_tready`` are always high. The run prints the figure as ``FIGURE field_rate_pct N``.
 
 The rates by batch width are stated in the following table. They hold while the output takes a beat every cycle.
-Every beat carries at most 32 bytes and one record start, so a stream that needs more runs at the output's rate.
+Every beat carries at most 32 bytes and one record start, so a stream that needs more runs at the output's rate of
+one beat a cycle, each beat as full as the rules of section Output aligner and output slice allow. Lane groups never
+cross a batch boundary, so at full rate a batch of N fields takes ceil(N / ``LANES``) cycles.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +481,10 @@ acknowledge when it sees the request low. Every configuration register lives in 
 A request sampled at ring edge A is held and raised at A+1. The main side registers the request's rise after its
 two synchroniser flops and the answer and acknowledge one edge later, within five ``clk`` cycles (4.7 ns), so the
 acknowledge is sampled at A+2 and passes its second flop at A+3. The answer is registered at A+4 and forwarded
-from A+5. A metastable sample of the acknowledge adds one edge, and a frame passing through in the same cycle adds
-another, so the answer leaves by A+7 at the latest, one edge inside the limit of 8 in *Row encoder interface*.
+from A+5. A metastable sample of the acknowledge adds one edge, so the answer leaves by A+6 at the latest while no
+other frame leaves the node. Each frame that leaves the node while the answer is ready delays the answer by one
+edge, so with one such frame the answer leaves by A+7, inside the limit of 8 in *Row encoder interface*, section
+Node behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -747,9 +755,10 @@ The grid has the following layers.
 The M6 to M7 vias are placed at a cut pitch of 0.078 um, because the grid generator otherwise packs V6 cuts 34 nm
 apart, under the 45 nm spacing of the DRC deck. Signals route on M2 to M7.
 
-Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V, counted from the M7 pins, with each
-``fakeregfile_128x64`` taken at 1.5 mW and each ``fakeram_256x128`` at 3.0 mW (24 mW of macros, estimates) and the
-standard cells at the activity of the workload run. The drop in the chip's grid down to the M7 pins adds to it.
+Static IR drop must stay within 3% of the supply per rail, counted from the M7 pins. It is analysed at the typical
+corner (TT, 0.70 V), where the limit is 21 mV, with each ``fakeregfile_128x64`` taken at 1.5 mW and each
+``fakeram_256x128`` at 3.0 mW (24 mW of macros, estimates) and the standard cells at the activity of the workload
+run. The drop in the chip's grid down to the M7 pins adds to it.
 
 Timing budgets
 ==============
