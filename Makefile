@@ -10,12 +10,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
 VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all ci test lint model-test unit trace-check latency bench mutants early floorplan-check signoff clean
+.PHONY: all ci test lint model-test unit trace-check latency reset-ports bench mutants early floorplan-check signoff clean
 
 all: ci
 
 # what CI runs
-ci: lint model-test unit trace-check xprop-rtl selftest-xprop test flow-ci early floorplan-check
+ci: lint model-test unit trace-check reset-ports xprop-rtl selftest-xprop test flow-ci early floorplan-check
 
 # the sign-off command on the sources
 test:
@@ -49,6 +49,10 @@ trace-check:
 
 latency:
 	scripts/latency.sh
+
+# s_axis_tready and m_axis_tvalid through a main reset that falls between clk edges
+reset-ports:
+	tests/reset/reset_ports.sh
 
 early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early -j $(JOBS)

@@ -4,7 +4,7 @@ ZVO_SOURCES = $(BUILD)/zvo/src
 ZVO_PATCHES = eco/rtl.patch eco/tb.patch eco/tests.patch eco/design.patch
 ZVO_CONFIG = signoff/wfe_zvo.toml
 
-.PHONY: zvo-sources zvo-test zvo-model-test zvo-unit-lane zvo-synth zvo-cells
+.PHONY: zvo-sources zvo-test zvo-model-test zvo-unit-lane zvo-reset-ports zvo-synth zvo-cells
 
 # a hunk that no longer applies stops the target, and no copy is left half patched
 zvo-sources:
@@ -34,6 +34,9 @@ zvo-unit-lane: zvo-sources
 		$(ZVO_SOURCES)/tests/unit/lane_tb.sv --top-module lane_tb -o lane_tb
 	cd $(BUILD)/zvo/unit/lane_tb && ./obj/lane_tb | tee run.log
 	grep -q "^UNIT PASS" $(BUILD)/zvo/unit/lane_tb/run.log
+
+zvo-reset-ports: zvo-sources
+	RESET_RTL="$(ZVO_RTL)" RESET_WORK=$(BUILD)/zvo/reset_ports tests/reset/reset_ports.sh
 
 # the revision's netlist, in the flow variant zvo that its sign-off configuration reads
 zvo-synth: zvo-sources

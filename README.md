@@ -125,9 +125,10 @@ Verilator 5, Icarus Verilog, Yosys with its built-in `read_slang`, OpenROAD and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, model self-test, unit tests, port trace, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: lint, model self-test, unit tests, port trace, handshakes through a main reset, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make test` | the sign-off command on the sources alone |
 | `make latency` | first-byte latency at every lane count |
+| `make reset-ports`, `make zvo-reset-ports` | `s_axis_tready` and `m_axis_tvalid` through a main reset that falls 60 to 880 ps after a clk edge: they may move only at clk edges and must be low from the third edge |
 | `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco` | the flow stage by stage into `build/flow`, then the post-route ECO in `ECO_ROUNDS` rounds (flow variants `eco1`, `eco2` and so on; `eco`, the final base layout, is a copy of the last); each stage is kept when its inputs' content is unchanged (`flow/scripts/stage.py`, stage times in `build/flow/stamps/times.txt`) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions into `build/views`; `make views-update` copies the LEF and Liberty into `views/` |
 | `make zvo-sources`, `make zvo-test`, `make zvo` | the revision `wfe_zvo`: patched sources, its bench under the sign-off command, its layout by ECO |
@@ -143,7 +144,7 @@ Verilator 5, Icarus Verilog, Yosys with its built-in `read_slang`, OpenROAD and 
 | `rtl/` | SystemVerilog, one module per file, top `wfe` |
 | `sim/` | simulation models of the two macros and of the clock-gate cells |
 | `tb/` | reference model and top-level testbench |
-| `tests/` | unit tests, latency harness, port trace, test inputs in `tests/cases/` |
+| `tests/` | unit tests, latency harness, port trace, reset handshake test, test inputs in `tests/cases/` |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | ORFS configuration, hook scripts, the post-route ECO and the view scripts |
 | `eco/` | the revision `wfe_zvo` as patches on the frozen sources, and its make targets |
