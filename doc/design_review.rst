@@ -148,13 +148,16 @@ reading of the fixed plan.
        at that edge is cut from its record.
      - minor
      - Fixed. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the output of the main reset synchroniser,
-       which asserts with the pin. The testbench takes the outputs through an interface of their own, because
-       Verilator did not converge with a combinational output in the interface that drives the inputs.
-       ``ring_out_valid`` stays a plain register. The ring has no ready, so no transfer is accepted at this node's
-       output, and a gate there would put ``ring_rst_n`` on a path to a port with 4 ns of output delay, which no
-       bound of one main period can meet.
-     - every bench run judges both signals at each ``clk`` edge while ``rst_n`` is low (``test=resets`` and
-       ``test=mixed`` failed on the ungated RTL)
+       which samples ``rst_n`` with plain flops, so both change only at ``clk`` edges and close at the edge at which
+       the domain enters reset. A gate that asserted with the pin would move both between edges, inside the setup
+       and hold windows of neighbours that keep running. The testbench takes the outputs through an interface of
+       their own, because Verilator did not converge with a combinational output in the interface that drives the
+       inputs. ``ring_out_valid`` stays a plain register. The ring has no ready, so no transfer is accepted at this
+       node's output, and a gate there would put ``ring_rst_n`` on a path to a port with 4 ns of output delay.
+     - every bench run judges both signals at each ``clk`` edge from the third after ``rst_n`` falls
+       (``test=resets`` and ``test=mixed`` failed on the ungated RTL), and ``make reset-ports``, which drops ``rst_n``
+       between edges at five phases with both signals high and fails when either moves before the next edge (it
+       failed on the gate that asserted with the pin)
 
 Zero-value omission
 ===================

@@ -82,6 +82,12 @@ each is synchronised inside the block, so the top needs no synchroniser and no t
 ``func``. Each must be held low for at least 40 ns (four ``ring_clk`` cycles). The two may be asserted alone or
 together and released in any order. What each reset does at the ports is given in *Row encoder interface*,
 section Resets at the ports, and the minimum length is derived in *Row encoder specification*, section Resets.
+The stream handshakes change only at ``clk`` edges whenever ``rst_n`` falls, so the column scan engine and the
+network fabric can run on through a reset of this engine alone.
+
+The source of the input stream must be reset with the main domain, or drop ``s_axis_tvalid`` while ``rst_n`` is
+low, and it must start again with a whole batch in slot 0. A source that keeps its beat and its slot sequence
+across the reset opens, after CTRL.enable is written 1, a batch whose other beats were lost.
 
 With ``test_mode`` at 1 both reset pins act on the registers directly. The tester therefore holds both resets high
 while the chains shift, and ``test_mode`` changes only while both resets are low.
@@ -238,9 +244,9 @@ or 10 fF on ``m_axis_*``.
      - in
      - none
 
-``s_axis_tready`` and ``m_axis_tvalid`` are gated with the output of the main reset synchroniser, so a falling
-``rst_n`` reaches both without a clock edge. The block's SDC bounds that path like the other reset paths, by one main
-period with the output delay of the port counted in it.
+``s_axis_tready`` and ``m_axis_tvalid`` are gated with the output of the main reset synchroniser, a register on
+``clk``, so both are timed from ``clk`` with the output budgets above. ``rst_n`` and ``ring_rst_n`` reach only the
+first flop of their synchronisers, and the block's SDC bounds those paths by one main period.
 
 The worst port slack of the r07 sign-off in ``func``, with the budgets above, 5% derates and extracted
 parasitics, is given below. The one miss of r07, hold at ``scan_in[0]``, was one of its 28 hold misses. In the r11
@@ -456,7 +462,8 @@ What the views leave out
 * The models are of ``func``. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs, so shift timing
   at the top uses the shift constraints and the netlist with its SPEF.
 * The reset pins have a setup arc from the one-period bound of the SDC and no hold arc. No arc leads from
-  ``rst_n`` to ``s_axis_tready`` or ``m_axis_tvalid``, whose reset path is bounded inside the block.
+  ``rst_n`` to an output, since ``rst_n`` reaches ``s_axis_tready`` and ``m_axis_tvalid`` only through the
+  synchroniser's flops, and both have clock-to-output arcs from ``clk``.
 * The models hold no power data. The SPEF holds coupling capacitance, but no crosstalk delay or noise analysis
   was made on the block.
 * The LEF abstract has no antenna data.

@@ -153,8 +153,8 @@ main reset and toggles each time a TLAST beat in the expected slot is accepted. 
 accepted beat in the expected slot until its TLAST beat in the expected slot is accepted. Once that TLAST beat has
 reached the banks, the row reader starts on the slot.
 
-``s_axis_tready`` comes from a register, gated with the main domain's reset. It is 0 while the main domain is in
-reset and in the following cases, and 1 otherwise.
+``s_axis_tready`` comes from a register, gated with the output of the main reset synchroniser. It is 0 while the
+main domain is in reset and in the following cases, and 1 otherwise.
 
 * The expected slot still holds a batch that has not been read. A slot counts as read from the third cycle after
   its last half-row is read at the bank read port (T+3 in *Row encoder specification*, section Latency).
@@ -409,12 +409,14 @@ of its clock after its reset pin rises.
    * - Reset
      - Seen at the ports
    * - main
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_n`` falls, so no beat is transferred at any
-       ``clk`` edge while the pin is low, and a record partly sent is cut off. Every register
+     - ``s_axis_tready`` and ``m_axis_tvalid`` change only at ``clk`` edges. Both are 0 from the third rising
+       edge of ``clk`` after ``rst_n`` falls, counted from the first edge that samples the pin low (a fall inside
+       that edge's setup and hold window can be sampled one edge later). Beats transferred at the first two edges
+       are taken by a domain that is not yet in reset, and a record partly sent is cut off. Every register
        takes its reset value, and ``s_axis_tready`` stays low after the reset until CTRL.enable is written 1. A
        request held by the ring node is forwarded with status 3 from the fourth rising edge of ``ring_clk`` after
-       ``rst_n`` falls at the latest, or the fifth when a frame passing through leaves at the fourth, unless its
-       answer has already left. Requests for this node sampled up to the third rising edge of ``ring_clk`` after
+       ``rst_n`` falls at the latest, unless its answer has already left. Each other frame that leaves the node
+       meanwhile delays it by one edge. Requests for this node sampled up to the third rising edge of ``ring_clk`` after
        ``rst_n`` rises may still be answered with status 3, and those sampled from the fourth edge on are served.
    * - ring
      - ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n`` falls, and arriving frames

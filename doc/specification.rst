@@ -515,10 +515,17 @@ Resets
 ======
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchroniser
-(``wfe_reset_sync``) whose output asserts at once and releases at the second rising edge of its clock after the pin
-rises. Behind it every control register of the domain is reset synchronously, data registers (values, bytes,
-frames and descriptors) have no reset, and the synchroniser flops are the only ones with an asynchronous clear. The
-enable of every clock gate in front of reset registers includes the reset. Memory contents are not reset.
+(``wfe_reset_sync``). The main synchroniser samples ``rst_n`` like any asynchronous input, so the main domain's
+reset asserts at the second rising edge of ``clk`` after the pin falls and releases at the second after it rises.
+The stream handshakes are gated with it and therefore change only at ``clk`` edges. The ring synchroniser's flops
+are cleared by ``ring_rst_n``, so the ring domain's reset asserts at once and releases at the second rising edge of
+``ring_clk`` after the pin rises. Edges are counted from the first edge that samples the pin's new level. A change
+inside an edge's setup and hold window can be taken one edge later.
+
+Behind the synchronisers every control register of a domain is reset synchronously, data registers (values,
+bytes, frames and descriptors) have no reset, and the ring synchroniser's flops are the only ones with an
+asynchronous clear. The enable of every clock gate in front of reset registers includes the reset. Memory
+contents are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -529,11 +536,12 @@ enable of every clock gate in front of reset registers includes the reset. Memor
    * - main alone
      - Every main-domain control register takes its reset value. The configuration returns to its defaults,
        CTRL.enable to 0, both slots are empty, slot 0 is expected, and the pipeline, queues and output slice are
-       empty. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the synchroniser's output, so they fall as
-       soon as ``rst_n`` falls and no beat is transferred at any edge in reset. A record partly sent is cut off.
-       After the reset
-       ``s_axis_tready`` stays low until CTRL.enable is written 1. The ring node's copy of the main reset state
-       follows two or three ``ring_clk`` edges later. From then on the node drops its request, forwards a held frame
+       empty. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the synchroniser's output, so they fall
+       just after the ``clk`` edge at which the reset asserts, and the next edge, the third after ``rst_n`` falls,
+       clears the domain. Beats transferred at the first two edges enter a domain that is not yet in reset, and no
+       beat is transferred at an edge at which the domain is in reset. A record partly sent is cut off. After the
+       reset ``s_axis_tready`` stays low until CTRL.enable is written 1. The ring node's copy of the main reset
+       state follows two or three ``ring_clk`` edges after the synchroniser's output. From then on the node drops its request, forwards a held frame
        with status 3 and answers new requests for this node with status 3 until the copy shows the release. Frames
        for other nodes pass as usual.
    * - ring alone
@@ -552,11 +560,17 @@ reasons.
 
 * A 40 ns pulse contains at least three rising edges of ``ring_clk``, and the ring domain's synchronous reset needs
   one of them.
-* The main domain's synchronised reset outlasts the pin by one to two ``clk`` cycles, so it stays low for more than
-  40.9 ns and contains at least four rising edges of ``ring_clk``. The ring node's copy of it needs two clean
-  samples to capture the pulse when the first sample is metastable, and four leave a margin. Without that capture a
-  request raised during a main reset would never be served, because the main side's request synchroniser resets to
-  1 and sees no rising edge, and the ring's only frame would be held for good.
+* The main domain's synchronised reset follows the pin by two ``clk`` edges at each end, and a metastable sample
+  moves either end by one more, so it stays low for more than 39.0 ns and contains at least three rising edges of
+  ``ring_clk``. The ring node's copy of it captures the pulse from one clean sample, which remains when the first
+  and last samples are metastable. Without that capture a request raised during a main reset would never be
+  served, because the main side's request synchroniser resets to 1 and sees no rising edge, and the ring's only
+  frame would be held for good.
+* The synchronised main reset falls at most three ``clk`` cycles (2.8 ns) after ``rst_n``, less than one
+  ``ring_clk`` cycle. When it falls before the first ``ring_clk`` edge after the pin, that edge or the next takes
+  the copy's first clean sample, and otherwise the second edge takes it cleanly. Either way the copy shows the
+  reset after the third edge at the latest, and a held request leaves with status 3 from the fourth, the figure
+  given in *Row encoder interface*, section Resets at the ports.
 * The copy of the main reset state is not cleared by a ring reset. It samples the main domain's state at every
   edge, so it is settled by the end of the 40 ns pulse whatever its state at power-up.
 * A ring reset drops the request at its first edge. The main side sees the request low and drops the acknowledge
@@ -588,7 +602,7 @@ Modes and test structures
 
 The design has full scan in 8 chains of equal length, within one flop, stitched in placement order after global
 placement. Flops are mapped to ``DFFHQNx*`` and swapped for ``SDFHx*`` by script, since the kit's scan flop has a
-QN output only. The reset synchroniser flops have an asynchronous clear and are not scanned. ``scan_in`` drives
+QN output only. The reset synchronisers' flops are not scanned. ``scan_in`` drives
 nothing in the RTL and ``scan_out`` is tied low, and the scan script connects both.
 
 Chain 7 starts with the ring domain's flops, followed by a lockup latch and main-domain flops. The latch holds the
@@ -596,9 +610,9 @@ last ring-domain bit for half a cycle, so skew between the two clock trees canno
 
 Every register group of 8 bits or more with a common load enable is clock gated through ``wfe_clock_gate``, one
 ``ICGx1_ASAP7_75t_R`` (swapped to its SLVT twin in the layout, for its shorter enable setup), whose test enable is
-``scan_en``, so every gated flop shifts. ``test_mode`` makes each
-``wfe_reset_sync`` pass its reset pin straight through, so that capture is controllable from the pins. The macros
-have no BIST.
+``scan_en``, so every gated flop shifts. ``test_mode`` selects each reset pin in place of its synchroniser's output
+for the registers of its domain, so that capture is controllable from the pins. The stream handshakes stay gated
+with the main synchroniser's output in every mode. The macros have no BIST.
 
 Memories
 ========

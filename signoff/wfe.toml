@@ -29,7 +29,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_main_reset.stage"]
 modes = ["func"]
-reason = "rst_n is asynchronous and clears only the main domain's two-stage reset synchroniser"
+reason = "rst_n is asynchronous and is sampled only by the first flop of the main domain's two-stage reset synchroniser, which asserts and releases the domain's reset at clk edges"
 
 [[crossing]]
 scheme = "reset"
