@@ -51,8 +51,8 @@ set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
 # resets
 # rst_n and ring_rst_n are asynchronous and reach only the first stage of their synchronisers, so they are
 # bounded like a crossing and have no hold check. rst_n drives that flop's data pin, which the timer checks only
-# from a clocked start, so it takes the budget of the other main-domain inputs under the same bound.
-set_input_delay {*}$main -max 375 [get_ports rst_n]
-set_input_delay {*}$main -min 0 [get_ports rst_n]
+# from a clocked start, so it starts at an ideal clk edge with no delay and takes the whole bound. A start at the
+# registers' mean clock arrival would add that latency, which the bound does not ignore.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
