@@ -3,7 +3,7 @@ Row encoder integration
 =======================
 
 The row encoder ``wfe`` is delivered to the chip top as one hardened block with its own clock trees, power grid and
-scan chains. Its outline is 235.06 × 148.50 um, a core of 230.74 × 144.18 um with 2.16 um on every side (run r07), and
+scan chains. Its outline is 235.06 × 148.50 um, a core of 230.74 × 144.18 um with 2.16 um on every side (fixed since run r07), and
 it holds 12 macros (eight ``fakeregfile_128x64`` and four ``fakeram_256x128``). Signals inside the block route on M2 to
 M7, so the top routes over it on M8 and M9 only. The block is placed in R0, with its west edge facing the column
 scan engine, which drives the input stream, and its east edge facing the network fabric, which takes the output
@@ -35,9 +35,9 @@ no phase relation between the two clocks in ``func``. Every input, the clocks in
 clock pin.
 
 The insertion delay below is measured from an ideal edge at the clock pin, without a pin driver and without
-derates, in the sessions that write the timing models from the final base database of run r14 (the base layout
+derates, in the sessions that write the timing models from the final base database of run r15 (the base layout
 after its post-route ECO), rising edges. It is the delay that the models carry in their arcs. The earliest clock
-pin of ``clk`` is a packer head register and the latest an aligner window-entry register at every corner.
+pin of ``clk`` is an ingest decode register and the latest an aligner window-entry register at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -49,30 +49,28 @@ pin of ``clk`` is a packer head register and the latest an aligner window-entry 
      - ``ring_clk``, mean (ps)
      - ``ring_clk``, earliest to latest pin (ps)
    * - SS
-     - 334.2
-     - 282.3 to 392.7
-     - 102.3
-     - 55.0 to 110.0
+     - 311.0
+     - 268.2 to 378.6
+     - 102.9
+     - 80.3 to 107.3
    * - TT
-     - 254.4
-     - 216.0 to 302.0
+     - 238.6
+     - 201.6 to 301.0
      - 78.1
-     - 43.3 to 83.9
+     - 61.2 to 81.6
    * - FF
-     - 208.2
-     - 178.0 to 248.7
-     - 64.1
-     - 36.5 to 68.8
+     - 197.2
+     - 163.3 to 255.6
+     - 63.8
+     - 50.1 to 66.8
 
-The views of ``wfe_zvo``, written the same way from its ECO database, differ by less than 1 ps: ``clk`` means 334.6,
-254.6 and 208.4 ps at SS, TT and FF (282.4 to 392.7, 216.1 to 302.0 and 178.1 to 248.7 ps from earliest to latest
-pin). The ECO adds one flop on an existing leaf of ``clk`` and moves no clock cell. The ``ring_clk`` tree of r14 is
-not balanced (its registers spread over 51.7 ps at SS in the floorplan figures, against 5 ps in r13), which its
-10 ns period and its port budgets absorb; the tree stage balances it from the next run on.
+The views of ``wfe_zvo``, written the same way from its ECO database, differ by less than 1 ps: ``clk`` means 311.3,
+238.9 and 197.5 ps at SS, TT and FF (268.3 to 378.6, 201.6 to 301.1 and 163.4 to 255.6 ps from earliest to latest
+pin). The ECO adds one flop on an existing leaf of ``clk`` and moves no clock cell.
 
 The top balances its own stream and ring registers against the mean arrival of the corner that it times. With
-the pin driver of the block's SDC and without derates, the floorplan figures of r14's final base layout are 354.0
-to 441.8 ps for ``clk`` at SS (mean 384.3) and 204.7 to 265.0 ps at FF (mean 224.8).
+the pin driver of the block's SDC and without derates, the floorplan figures of r15's final base layout are 341.2
+to 438.5 ps for ``clk`` at SS (mean 370.9) and 190.5 to 275.6 ps at FF (mean 217.2).
 
 Resets
 ======
@@ -178,11 +176,11 @@ the block's final base layout are given below in percent of the supply, with the
    :widths: 50 50
 
    * - Rail
-     - Static IR drop, run r14
+     - Static IR drop, run r15
    * - ``VDD``
      - 1.61%
    * - ``VSS``
-     - 1.32%
+     - 1.27%
 
 Both figures are estimates, because the power of the macros in that analysis is estimated.
 
@@ -248,10 +246,8 @@ or 10 fF on ``m_axis_*``.
 ``clk``, so both are timed from ``clk`` with the output budgets above. ``rst_n`` and ``ring_rst_n`` reach only the
 first flop of their synchronisers, and the block's SDC bounds those paths by one main period.
 
-The worst port slack of the r07 sign-off in ``func``, with the budgets above, 5% derates and extracted
-parasitics, is given below. The one miss of r07, hold at ``scan_in[0]``, was one of its 28 hold misses. In the r11
-sign-off the only port miss was hold at ``scan_in[6]``, by 1.8 ps at FF; in the r12 sign-off no port misses setup or
-hold. The table was not read out again for r12.
+The worst port slack in ``func`` of run r15's final base layout, with the budgets above, 5% derates and the
+parasitics of the delivered SPEF, is given below.
 
 .. list-table::
    :header-rows: 1
@@ -261,33 +257,33 @@ hold. The table was not read out again for r12.
      - Setup slack at SS (ps)
      - Hold slack at FF (ps)
    * - input stream (``s_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``)
-     - 14.4 (``s_axis_tuser[6]``)
-     - 18.0
+     - 44.4 (``s_axis_tuser[6]``)
+     - 24.1
    * - ``s_axis_tready``
-     - 196.3
-     - 124.1
+     - 314.2
+     - 86.0
    * - output stream (``m_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid``)
-     - 188.0 (``m_axis_tvalid``)
-     - 31.6
+     - 174.8 (``m_axis_tvalid``)
+     - 67.1
    * - ``m_axis_tready``
-     - 54.2
-     - 28.9
+     - 80.5
+     - 29.2
    * - ring inputs
-     - 5,423
-     - 10.3
+     - 5,445.9
+     - 13.3
    * - ring outputs
-     - 5,826
-     - 36.1
+     - 5,808.8
+     - 41.7
    * - ``scan_in``
-     - 290.0
-     - -4.2 (``scan_in[0]``)
+     - 305.2
+     - 6.0 (``scan_in[6]``)
    * - ``scan_out``
-     - 319.1
-     - 36.5
+     - 336.5
+     - 48.7
 
 The timing models give the same ports as seen from the clock pin. The table gives the largest setup and hold
 constraint of each group and the range of clock-to-output delays, at 10 fF on ``m_axis_*`` and 4 fF elsewhere, as
-read from the models of r11; those of r12 were not read out.
+read from the models of r15.
 Negative figures mean that the data may change after the clock edge at the pin.
 
 .. list-table::
@@ -299,36 +295,36 @@ Negative figures mean that the data may change after the clock edge at the pin.
      - TT
      - FF
    * - input stream, setup
-     - 167.1
-     - 89.0
-     - 60.4
+     - 96.8
+     - 46.1
+     - 22.8
    * - input stream, hold
-     - 190.4
+     - 202.4
+     - 165.9
      - 146.0
-     - 121.0
    * - ``m_axis_tready``, setup / hold
-     - 39.2 / 164.3
-     - 18.6 / 135.2
-     - 12.1 / 118.9
+     - -37.5 / 217.4
+     - -48.4 / 172.4
+     - -54.8 / 145.4
    * - ring inputs, setup / hold
-     - 378.4 / 37.4
-     - 245.2 / 32.2
-     - 184.8 / 28.7
+     - 377.7 / 40.2
+     - 245.3 / 34.0
+     - 175.9 / 33.0
    * - ``clk`` to output stream
-     - 385.3 to 519.9
-     - 280.9 to 387.3
-     - 221.4 to 313.0
+     - 464.2 to 579.2
+     - 352.2 to 413.9
+     - 287.4 to 329.7
    * - ``clk`` to ``s_axis_tready``
-     - 603.4
-     - 441.5
-     - 353.5
+     - 534.8
+     - 393.8
+     - 313.3
    * - ``ring_clk`` to ring outputs
-     - 198.2 to 240.1
-     - 142.5 to 172.2
-     - 111.0 to 132.8
+     - 207.8 to 254.9
+     - 148.6 to 180.6
+     - 114.2 to 138.7
 
-The slowest output of the stream is ``m_axis_tvalid``, which passes the reset gate. ``m_axis_tdata`` alone takes
-385.3 to 477.5 ps from ``clk`` at SS and 221.4 to 259.9 ps at FF.
+At SS the slowest output of the stream is ``m_axis_tvalid``, which passes the reset gate, and ``m_axis_tdata``
+alone takes 464.2 to 555.5 ps from ``clk``.
 
 Scan
 ====
@@ -381,7 +377,7 @@ customer's host library has not yet approved the mode, so both revisions are del
 while CTRL.enable is 0 and STATUS.idle is 1: CTRL written 0x0002 reads back 0x0002 on ``wfe_zvo`` and 0x0000 on
 ``wfe``.
 
-The committed views of ``wfe`` are built from the final base database of run r14, and those of ``wfe_zvo`` from its
+The committed views of ``wfe`` are built from the final base database of run r15, and those of ``wfe_zvo`` from its
 ECO on that database. Neither revision has passed sign-off, and the open items are listed in *wfe: wire-format row
 encoder*, section Status.
 
@@ -448,7 +444,7 @@ library is named after the revision and corner (``wfe_SS``, ``wfe_zvo_SS``), and
 
 The abstracts and models are committed under ``views/wfe`` and ``views/wfe_zvo``, each beginning with a comment
 that names its generator. ``make views-update`` copies the built ones there, and sign-off compares the committed
-copies with a fresh build (Liberty figures within 1% or 0.5 ps). The committed copies were built in run r14.
+copies with a fresh build (Liberty figures within 1% or 0.5 ps). The committed copies were built in run r15.
 
 What the views leave out
 ------------------------

@@ -149,6 +149,16 @@ first column. Slack is at the slow corner in ``func`` unless the row says otherw
      - 0
      - 0 on both revisions
      - 71,172 cells, 51.8% of the core
+   * - r15_reset_at_clock_edge
+     - 79359fb (RTL), e78a884 (flow), 6f366ac (sign-off)
+     - ``make signoff`` from a fresh clone in six tries, after the main reset was made to assert at a ``clk`` edge:
+       base flow to GDS, post-route ECO, the wfe_zvo ECO, views and recorded sign-off of both revisions
+     - -4.4 (base layout -83.4; global route -40.6)
+     - -7.0
+     - -7.1 at SS, 1 endpoint (base layout -0.6 in the final report)
+     - 0
+     - 0 on both revisions
+     - 70,932 cells, 52.1% of the core
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It is written by ``signoff run
 signoff/wfe.toml --record`` and read by the command's ``record`` check.

@@ -10,7 +10,7 @@ base revision `wfe`, and `wfe_zvo`, which adds zero-value omission (CTRL bit 1) 
 
 ![placed and routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the final base layout of run r14 (after its post-route ECO), drawn by `make layout-picture` from that
+The picture is the final base layout of run r15 (after its post-route ECO), drawn by `make layout-picture` from that
 database: the die outline, the twelve macros as labelled white boxes (column banks 0 to 7 on the west side, record
 buffer 0 to 3 against the north edge), the M6 and M7 supply straps in light grey, and the standard cells filled by
 unit: ingest with the write rotator blue, row reader with the read rotator orange, lanes green, packer red, length
@@ -20,75 +20,77 @@ are an approximation at unit boundaries. The gap between record buffer macros 1 
 
 ## Targets and results
 
-Figures come from run r14 on the base revision (records in [runs/](runs/index.rst)): its final layout, built in a
-fresh clone by `make signoff SIGNOFF_FLAGS=--record` (flow scripts of commit e6007f6, RTL of commit 3dcfd9d), and
-its recorded sign-off run at commit 28e4a60, unless the row names another source. The macros have typical views
+Figures come from run r15 on the base revision (records in [runs/](runs/index.rst)): its final layout, built in a
+fresh clone by `make signoff SIGNOFF_FLAGS=--record` (RTL of commit 79359fb, flow and constraints of commit e78a884),
+and its recorded sign-off run at commit 6f366ac, unless the row names another source. The macros have typical views
 only, so every timing, power and IR-drop figure that includes them is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock `clk` at SS, 0.63 V, 100 C, OCV 5% | 941 ps, setup slack >= 0 | **-16.0 ps, 20 of 19,976 endpoints**, TNS -114.0 ps (aligner shift-select into output-slice data, across the record buffer) | r14 sign-off |
-| hold at FF, 8 ps uncertainty | >= 0 | **-9.8 ps, 26 endpoints** (packer write data), and -0.5 ps at TT on 1 endpoint | r14 sign-off |
-| shift mode at 100 MHz | slack >= 0 | setup +766.1 ps, **hold -9.8 ps** (the same packer paths) | r14 sign-off |
-| slew | 320 ps | 275.7 ps worst at SS, none over | r14 sign-off |
-| clock-pin slew at TT | 60 ps | 37.9 ps | r14 sign-off |
-| port-register clock skew | 47.05 ps | 26.5 ps at SS, every corner and mode | r14 sign-off |
-| `clk` register skew | 80 ps at SS (design target) | **87.8 ps** (354.0 to 441.8 ps), 60.3 ps at FF (r13 152 and 102 ps) | floorplan figures, r14 |
-| field rate of the sustained workload | >= 95% | 100% | bench `test=workload`, r14 sign-off |
-| first-byte latency | <= 11 cycles | 11 at LANES 3 and 4, 10 at LANES 5 and 6, so no margin at the built LANES 4 | `make latency`, r14 |
-| outline | rectangle 1.6 : 1, die <= 35,000 um2 | core 230.742 x 144.180 um, die 34,907 um2, fixed since RTL freeze | r14 sign-off |
-| starting utilisation | 48% at RTL freeze | 48.3% at the floorplan, 51.8% final | floorplan figures, r14 |
-| SLVT share | <= 25% | 12.4% of 71,172 cells | own script, r14 |
-| static IR drop | <= 3% per rail | VDD 1.61%, VSS 1.32% (estimate) | r14 sign-off |
-| signal layers | M1 to M7 | M2 to M7, no router marker, routing and LVS checks passed, DRC passed on 72 of 360 windows | r14 sign-off |
-| scan and clock gating | 8 chains, gating throughout | 8 chains of 9,347 flops in all, shift simulation passes | own script, r14 |
-| RTL match | every register proved | 9,715 of 9,719 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | r14 sign-off |
-| cell count | estimate 47,000; planned size 58,000 at LANES 4 (specification) | 58,593 synthesized, 71,172 placed and routed | r14 |
-| power (workload, TT) | none | 110.8 mW (estimate) | r14 sign-off |
+| clock `clk` at SS, 0.63 V, 100 C, OCV 5% | 941 ps, setup slack >= 0 | **-4.4 ps, 2 of 19,977 endpoints**, TNS -7.0 ps (aligner shift-select into output-slice data, across the record buffer) | r15 sign-off |
+| hold, 8 ps uncertainty | >= 0 | **-7.1 ps at SS, -4.6 ps at TT, -1.6 ps at FF, on 1 endpoint** (`scan_in[6]` into the first flop of scan chain 6) | r15 sign-off |
+| shift mode at 100 MHz | slack >= 0 | setup +768.9 ps, **hold -7.1 ps** (the same `scan_in[6]` path) | r15 sign-off |
+| slew | 320 ps | 289.5 ps worst at SS, none over | r15 sign-off |
+| clock-pin slew at TT | 60 ps | 34.5 ps | r15 sign-off |
+| port-register clock skew | 47.05 ps | 39.6 ps at SS, every corner and mode | r15 sign-off |
+| `clk` register skew | 80 ps at SS (design target) | **97.3 ps** (341.2 to 438.5 ps), 85.1 ps at FF (r14 87.8 and 60.3 ps) | floorplan figures, r15 |
+| field rate of the sustained workload | >= 95% | 100% | bench `test=workload`, r15 sign-off |
+| first-byte latency | <= 11 cycles | 11 at LANES 3 and 4, 10 at LANES 5 and 6, so no margin at the built LANES 4 | `make latency`, r15 |
+| outline | rectangle 1.6 : 1, die <= 35,000 um2 | core 230.742 x 144.180 um, die 34,907 um2, fixed since RTL freeze | r15 sign-off |
+| starting utilisation | 48% at RTL freeze | 48.6% at the floorplan, 52.1% final | floorplan figures, r15 |
+| SLVT share | <= 25% | 11.9% of 70,932 cells | own script, r15 |
+| static IR drop | <= 3% per rail | VDD 1.61%, VSS 1.27% (estimate) | r15 sign-off |
+| signal layers | M1 to M7 | M2 to M7, no router marker, routing and LVS checks passed, DRC passed on 72 of 360 windows | r15 sign-off |
+| scan and clock gating | 8 chains, gating throughout | 8 chains of 9,347 flops in all, shift simulation passes | own script, r15 |
+| RTL match | every register proved | 9,715 of 9,719 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | r15 sign-off |
+| cell count | estimate 47,000; planned size 58,000 at LANES 4 (specification) | 58,732 synthesized, 70,932 placed and routed | r15 |
+| power (workload, TT) | none | 110.2 mW (estimate) | r15 sign-off |
 
 ## Status
 
-**The design is not signed off.** Run r14, a clean build of both revisions from a fresh clone, gave `SIGNOFF OPEN
-wfe` (28 groups passed, slack open) and `SIGNOFF OPEN wfe_zvo` (29 passed, slack open). Setup misses by 16.0 ps at SS
-on 20 endpoints and hold by 9.8 ps at FF on 26, on both revisions. Both stand in `signoff/pending` with their causes
-and the attempts at them. Release 1.1 is not cut yet, since r14 made one attempt at each of the causes found in
-release 1.0, and release 1.0 (below) remains the delivered release.
+**The design is not signed off.** Run r15, a clean build of both revisions from a fresh clone after the main reset
+was changed to assert at a `clk` edge, gave `SIGNOFF OPEN wfe` (28 groups passed, slack open) and `SIGNOFF OPEN
+wfe_zvo` (29 passed, slack open). Setup misses by 4.4 ps at SS on 2 endpoints, and hold by 7.1 ps at SS on the
+`scan_in[6]` port path, on both revisions. `wfe_zvo` misses hold at FF on one more scan path, by 0.8 ps. Each stands
+in `signoff/pending` with its cause and the attempts at it. Release 1.1 is not cut yet, and release 1.0 (below)
+remains the delivered release.
 
-r14 against r13 (the record is [runs/r14_balanced_tree.rst](runs/r14_balanced_tree.rst)):
+r15 against r14 (the record is [runs/r15_reset_at_clock_edge.rst](runs/r15_reset_at_clock_edge.rst)):
 
-| Base revision, final layout | r13 | r14 |
+| Base revision, final layout | r14 | r15 |
 |---|---|---|
-| setup WNS at SS | -24.8 ps | -16.0 ps |
-| hold WNS at FF | -15.0 ps | -9.8 ps |
-| `clk` register skew at SS, FF | 152, 102 ps | 87.8, 60.3 ps |
-| hold buffers added in the tree stage | 6,980 | 5,756 |
-| router markers on `wfe_zvo` | 27 | 0 |
+| setup WNS at SS | -16.0 ps, 20 endpoints | -4.4 ps, 2 endpoints |
+| hold WNS | -9.8 ps at FF, 26 endpoints | -7.1 ps at SS, 1 endpoint |
+| worst setup at global route | -93.9 ps | -40.6 ps |
+| base layout before its ECO, setup | -125.4 ps | -83.4 ps |
+| `clk` register skew at SS, FF | 87.8, 60.3 ps | 97.3, 85.1 ps |
+| `ring_clk` register skew at SS | 51.7 ps | 19.7 ps |
 
-Closed: the specification and reference model, the RTL at full size, the self-checking testbench (locked at its
-release 1.0 content, with coverage 100% of lines and 98.9% of branches, every mutant caught, passing on the synthesised
-and final netlists), the RTL match, the constraints of both modes, the flow with its own floorplan, grid, scan,
-clock-tree and repair hooks, the clock tree balanced by the timer in its own stage (`flow/scripts/clock_balance.tcl`),
-the ECO with fresh estimates for the nets that it changes and its session's slack set beside extraction
-(`6_eco_correlation.rpt`), the `wfe_zvo` ECO routed with no marker, the hand-off views of both revisions, and the
-project's own sign-off scripts (scan shift, four-state x-propagation, SLVT share, utilisation and clock figures,
-latency), each shown to fail on a bad input. The 11-cycle latency is met with no cycle to spare at `LANES` 4.
+Closed: the specification and reference model, the RTL at full size, the self-checking testbench (passing on the
+synthesised and final netlists, with coverage 100% of lines and 98.9% of branches and every mutant caught), the
+main reset that asserts at a `clk` edge so that both stream handshakes change only at `clk` edges
+(`make reset-ports`), the RTL match, the constraints of both modes, the flow with its own floorplan, grid, scan,
+clock-tree and repair hooks, the clock tree balanced by the timer in its own stage (`flow/scripts/clock_balance.tcl`)
+for both clocks, the fitted M3 and M7 capacitance at global route (`flow/scripts/layer_rc.tcl`), the ECO with fresh
+estimates for the nets that it changes and its session's slack set beside extraction (`6_eco_correlation.rpt`), the
+`wfe_zvo` ECO routed with no marker, the hand-off views of both revisions, and the project's own sign-off scripts
+(scan shift, four-state x-propagation, SLVT share, utilisation and clock figures, latency), each shown to fail on a
+bad input. The 11-cycle latency is met with no cycle to spare at `LANES` 4.
 
 Open:
 
-- setup and hold of both revisions (above). The setup paths cross the record buffer on long M7 nets, which
-  extraction gives a quarter more capacitance than the layer values that global route and the ECO's estimates use.
-  The hold paths end on the packer's write-data registers, which the ECO session reads 15 ps optimistic.
-- the target of 80 ps of global skew on `clk` registers: 33.9 ps at the tree and 76.1 ps at global route, but 81.5 ps on
-  the routed base layout and 87.8 ps after its ECO.
-- `ring_clk` lost the tree builder's delay buffers and is not balanced in r14 (51.7 ps at SS against 5 ps in r13), and
-  its 10 ns period and its port budgets absorb it.
-- the fitted layer capacitance of M3 and M7 for global route (`flow/scripts/layer_rc.tcl`) and the `ring_clk`
-  balance are committed after r14 and have not been run yet, so the current flow differs from r14's there.
+- setup and hold of both revisions (above). The setup paths cross the record buffer on long nets, which the ECO
+  session reads up to 26 ps optimistic. The hold miss is the shortest path from `scan_in[6]`, which the flow's
+  final report reads met, so the ECO round did not repair it.
+- the target of 80 ps of global skew on `clk` registers: the tree stage ends with the leaves within 31 ps, but the
+  final layout spreads them over 97.3 ps at SS, with the aligner's entry-gate subtrees latest (407.9 to 413.6 ps
+  mean against 370.9 ps for all registers).
 - `signoff run --release` was not run, since items are open.
 
-RTL freeze is declared at commit 590bd28. Later RTL changes, each with its reason in runs r07 and r11, keep every
+RTL freeze is declared at commit 590bd28. Later RTL changes, each with its reason in runs r07, r11 and r15, keep every
 port cycle-exact (the port trace replays unchanged): the aligner's entry gates and shift-select copies, and
-`(* keep *)` on registers duplicated on purpose.
+`(* keep *)` on registers duplicated on purpose. The one exception is the main reset of r15, which closes both
+stream handshakes at a `clk` edge, so the committed port trace changed in the cycle in which `rst_n` falls.
 
 ## Revision wfe_zvo
 
@@ -98,11 +100,12 @@ sources. Its bench passes with the bit clear (every base run reproduces the base
 random zero densities with stalls, the sustained workload with zeros at a field rate of 100%), with coverage 100% of
 lines and 98.9% of branches and every mutant caught.
 
-Its layout is the ECO of `make zvo` on the base revision's final database. On r14's database it added 105 cells and
+Its layout is the ECO of `make zvo` on the base revision's final database. On r15's database it added 105 cells and
 moved none (goal at most 250): the new CTRL bit joins the ungated leaf of CTRL.enable and scan chain 4, the write
 logic of CTRL.enable is copied for the new bit, and the zero tests of the lane lengths are new cells in free sites,
 legalised with two free sites on each side. The nets of the new cells and of their neighbours were routed again in
-the ECO's own session with no router marker left, and the layout carries the base layout's setup and hold misses.
+the ECO's own session (1,686 nets) with no router marker left. The layout carries the base layout's setup and hold
+misses, and one more hold miss of 0.8 ps at FF on a scan path beside the new cells, whose wires the ECO routed again.
 
 ## Release 1.0
 
