@@ -281,6 +281,9 @@ parasitics of the delivered SPEF, is given below.
      - 336.5
      - 48.7
 
+Sign-off reads the hold of ``scan_in[6]`` into the first flop of chain 6 at -1.6 ps at FF and -7.1 ps at SS, an open
+item of r15 that the README lists.
+
 The timing models give the same ports as seen from the clock pin. The table gives the largest setup and hold
 constraint of each group and the range of clock-to-output delays, at 10 fF on ``m_axis_*`` and 4 fF elsewhere, as
 read from the models of r15.
