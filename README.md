@@ -51,7 +51,7 @@ only, so every timing, power and IR-drop figure that includes them is an estimat
 **The design is not signed off.** Run r15, a clean build of both revisions from a fresh clone after the main reset
 was changed to assert at a `clk` edge, gave `SIGNOFF OPEN wfe` (28 groups passed, slack open) and `SIGNOFF OPEN
 wfe_zvo` (29 passed, slack open). Setup misses by 4.4 ps at SS on 2 endpoints, and hold by 7.1 ps at SS on the
-`scan_in[6]` port path, on both revisions. `wfe_zvo` misses hold at FF on one more scan path, by 0.8 ps. Each stands
+`scan_in[6]` port path, on both revisions. `wfe_zvo` misses hold at FF on one more scan path, by 0.5 ps. Each stands
 in `signoff/pending` with its cause and the attempts at it. Release 1.1 is not cut yet, and release 1.0 (below)
 remains the delivered release.
 
@@ -105,7 +105,7 @@ moved none (goal at most 250): the new CTRL bit joins the ungated leaf of CTRL.e
 logic of CTRL.enable is copied for the new bit, and the zero tests of the lane lengths are new cells in free sites,
 legalised with two free sites on each side. The nets of the new cells and of their neighbours were routed again in
 the ECO's own session (1,686 nets) with no router marker left. The layout carries the base layout's setup and hold
-misses, and one more hold miss of 0.8 ps at FF on a scan path beside the new cells, whose wires the ECO routed again.
+misses, and one more hold miss of 0.5 ps at FF on a scan path beside the new cells, whose wires the ECO routed again.
 
 ## Release 1.0
 
